@@ -1,0 +1,549 @@
+ZEVIO-TEX interface
+===================
+
+ZEVIO-TEX textures, fogs, blends and depth-tests pairs of pixels and keeps
+the results in one 32x16 screen tile. This document gives everything that is
+seen at its ports: the streams, the packet formats, the status words, the
+arithmetic, and the outcome wherever two requests meet on one address or
+resource. A testbench that knows only this document and the ports can check
+every output bit.
+
+All ports are synchronous to the rising edge of ``gpu_clk``. Every stream is a
+valid/ready stream, and a word is transferred on a rising edge at which both
+valid and ready are high. A sender keeps valid and its data stable until the
+word is transferred. While ``sts_valid`` or ``tfl_valid`` is low, the data
+output of that stream keeps the last word that it sent. Multi-bit fields are unsigned unless they are called
+signed, in which case they are two's complement.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Use
+   * - ``gpu_clk``
+     - in
+     - 1
+     - west
+     - the only clock, 1.0 GHz in functional mode, 100 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - reset, active low, asynchronous to the clock at the pin
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - west
+     - test mode, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     - west
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - west
+     - scan chain outputs, 0 in functional mode
+   * - ``pkt_valid``, ``pkt_ready``, ``pkt_data``
+     - in, out, in
+     - 1, 1, 128
+     - north
+     - packet stream from the shader core
+   * - ``sts_valid``, ``sts_ready``, ``sts_data``
+     - out, in, out
+     - 1, 1, 32
+     - north
+     - status stream to the shader core
+   * - ``fill_valid``, ``fill_ready``, ``fill_data``
+     - in, out, in
+     - 1, 1, 64
+     - south
+     - texel buffer fill words from the L2
+   * - ``tld_valid``, ``tld_ready``, ``tld_data``
+     - in, out, in
+     - 1, 1, 64
+     - south
+     - tile load words from the L2
+   * - ``tfl_valid``, ``tfl_ready``, ``tfl_data``
+     - out, in, out
+     - 1, 1, 64
+     - south
+     - tile request headers and flush words to the L2
+
+Data formats
+------------
+
+A color or texel is RGBA8 in 32 bits: R in bits 7:0, G in 15:8, B in 23:16
+and A in 31:24. A depth word is 32 bits: depth in bits 23:0 and stencil in
+31:24.
+
+A texture coordinate is 10.10 fixed point in 20 bits, in texels of the base
+level: bits 19:10 are the integer part and bits 9:0 the fraction.
+
+Every linear interpolation in the block is
+
+.. code-block:: text
+
+   lerp(a, b, w) = (a * (256 - w) + b * w + 128) >> 8
+
+on 8-bit unsigned ``a``, ``b`` and ``w``, with a result of 8 bits (it never
+exceeds 255). Texture modulation is ``mod(t, c) = (t * c + 128) >> 8``, which
+equals ``lerp(0, t, c)``.
+
+Packet stream
+-------------
+
+Every packet is one 128-bit word. Bits 127:124 give its type.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Type
+     - Packet
+     - Effect
+   * - 1
+     - fragment pair
+     - two horizontally adjacent pixels to be textured and written
+   * - 2
+     - texture state
+     - texture placement, size, LOD and mode
+   * - 3
+     - color plane R, G
+     - plane coefficients of the R and G channels
+   * - 4
+     - color plane B, A
+     - plane coefficients of the B and A channels
+   * - 5
+     - depth state
+     - depth plane, depth function and depth write enable
+   * - 6
+     - fog and blend state
+     - fog color, fog enable, blend enable
+   * - 8
+     - tile command
+     - load, flush or clear the tile, then report
+   * - 9
+     - fill command
+     - write words from the fill port into the texel buffer, then report
+   * - 0, 7, 10 to 15
+     - malformed
+     - no effect but an error status word
+
+Bits that the tables below do not name are ignored.
+
+Fragment pair (type 1)
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 123:120
+     - ``px``, the pair column (0 to 15)
+   * - 119:116
+     - ``y``, the pixel row (0 to 15)
+   * - 115
+     - coverage of the odd pixel (lane 1)
+   * - 114
+     - coverage of the even pixel (lane 0)
+   * - 79:60
+     - ``t`` of the odd pixel
+   * - 59:40
+     - ``s`` of the odd pixel
+   * - 39:20
+     - ``t`` of the even pixel
+   * - 19:0
+     - ``s`` of the even pixel
+
+The even pixel is at ``x = 2 * px`` and the odd one at ``x = 2 * px + 1``, so
+lane 0 owns the even columns of the tile and lane 1 the odd ones. An uncovered
+pixel reads no texel and writes nothing.
+
+State packets (types 2 to 6)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A state packet sets the primitive state for every pair accepted after it. It
+takes effect in packet order: a pair accepted before it uses the old state and
+a pair accepted after it the new one. Reset returns every field to 0.
+
+.. list-table:: Texture state (type 2)
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7:0
+     - ``base``
+     - word offset of the texture inside each bank
+   * - 10:8
+     - ``log2_width``
+     - texture width ``W = 2**log2_width``; 0 and 1 are read as 2
+   * - 13:11
+     - ``log2_height``
+     - texture height ``H = 2**log2_height``; 0 is read as 1
+   * - 15:14
+     - ``lod``
+     - level of detail, a right shift of both coordinates
+   * - 16
+     - ``tex_enable``
+     - 1: texture the pixels; 0: use the plane color alone
+   * - 17
+     - ``modulate``
+     - 1: source color is ``mod(texel, plane color)``; 0: the texel
+
+.. list-table:: Color planes (type 3: R in 47:0 and G in 95:48; type 4: B in 47:0 and A in 95:48)
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits of the channel
+     - Field
+     - Meaning
+   * - 15:0
+     - ``c0``
+     - value at pixel (0, 0), unsigned 8.8 fixed point
+   * - 31:16
+     - ``dcdx``
+     - step per pixel in x, signed 8.8
+   * - 47:32
+     - ``dcdy``
+     - step per pixel in y, signed 8.8
+
+.. list-table:: Depth state (type 5)
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 23:0
+     - ``z0``
+     - depth at pixel (0, 0), unsigned
+   * - 47:24
+     - ``dzdx``
+     - step per pixel in x, signed
+   * - 71:48
+     - ``dzdy``
+     - step per pixel in y, signed
+   * - 74:72
+     - ``depth_func``
+     - 0 always, 1 less, 2 equal, 3 less or equal, 4 greater, 5 not equal,
+       6 greater or equal, 7 never
+   * - 75
+     - ``depth_write``
+     - 1: a pixel that passes writes its depth
+
+.. list-table:: Fog and blend state (type 6)
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:0
+     - ``fog_color``
+     - RGBA8
+   * - 32
+     - ``fog_enable``
+     - 1: fog the R, G and B channels
+   * - 33
+     - ``blend_enable``
+     - 1: source-alpha blend with the tile color
+
+Tile command (type 8)
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 123:116
+     - ``tag``
+     - returned in the status word
+   * - 115:114
+     - ``op``
+     - 0 load, 1 flush, 2 clear, 3 malformed
+   * - 95:64
+     - ``clear_color``
+     - RGBA8 written to every pixel by a clear
+   * - 63:32
+     - ``clear_depth``
+     - depth word (stencil and depth) written to every pixel by a clear
+   * - 31:0
+     - ``tile_address``
+     - sent to the L2 in the request header of a load or flush
+
+Fill command (type 9)
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 123:116
+     - ``tag``
+     - returned in the status word
+   * - 19:10
+     - ``count``
+     - number of fill words, 1 to 1023, and 0 for 1024
+   * - 9:0
+     - ``start``
+     - texel buffer word address of the first fill word
+
+Packet acceptance
+~~~~~~~~~~~~~~~~~
+
+A fragment pair or state packet does not stop the stream. A tile command, a
+fill command or a malformed packet holds the stream from the cycle after it is
+accepted until its status word has been queued for the status stream, so
+``pkt_ready`` is low in the cycle after such a packet is accepted, and stays
+low until then. The shader core may keep ``pkt_valid`` high with the next
+packet at any time.
+
+Texel buffer
+------------
+
+The texel buffer holds 1,024 words of 64 bits in four banks of 256 words. A
+texel buffer word address ``a`` (10 bits) names bank ``a[1:0]`` and word
+``a[9:2]`` of that bank. A word holds two texels: the texel of the even column
+in bits 31:0 and that of the odd column in bits 63:32.
+
+Under the texture state, the texel at column ``s`` (``0 <= s < W``) and row
+``t`` (``0 <= t < H``) is in
+
+.. code-block:: text
+
+   bank  = {t[0], s[1]}
+   word  = (base + (t >> 1) * (W >> 2) + (s >> 2)) mod 256
+   a     = word * 4 + bank
+   half  = s[0]          (0: bits 31:0, 1: bits 63:32)
+
+A texture of ``W * H`` texels uses ``W * H / 8`` words in each bank. Texels
+outside the buffer's 2,048 wrap around in each bank.
+
+Texture filtering
+~~~~~~~~~~~~~~~~~
+
+For each covered pixel with ``tex_enable`` set, each coordinate ``c`` (``s``
+or ``t``, 20 bits) gives two texel indices and a weight:
+
+.. code-block:: text
+
+   u  = (c >> lod) - 512             (signed, at least 21 bits)
+   i0 = u >> 10                      (arithmetic shift, so floor)
+   i1 = i0 + 1
+   w  = u[9:2]                       (8 bits)
+   index k is wrapped as k & (size - 1), size being W for s and H for t
+
+With the s pair ``(s0, s1, ws)`` and the t pair ``(t0, t1, wt)`` and ``T(s, t)``
+the texel, each of the four channels is filtered separately:
+
+.. code-block:: text
+
+   top    = lerp(T(s0, t0), T(s1, t0), ws)
+   bottom = lerp(T(s0, t1), T(s1, t1), ws)
+   texel  = lerp(top, bottom, wt)
+
+Planes
+~~~~~~
+
+For the pixel at ``(x, y)`` each color channel is
+
+.. code-block:: text
+
+   v = c0 + dcdx * x + dcdy * y      (exact, signed)
+   channel = 0 if v < 0, 255 if v >= 65536, else v[15:8]
+
+and the depth is
+
+.. code-block:: text
+
+   d = z0 + dzdx * x + dzdy * y      (exact, signed)
+   z = 0 if d < 0, 16777215 if d > 16777215, else d
+
+Pixel operations
+~~~~~~~~~~~~~~~~
+
+For each covered pixel, in this order:
+
+1. ``src`` is ``mod(texel, color)`` channel by channel if ``tex_enable`` and
+   ``modulate`` are set, ``texel`` if only ``tex_enable`` is set, and the
+   plane ``color`` if ``tex_enable`` is clear.
+2. If ``fog_enable`` is set, with ``f = z[23:16]``, each of R, G and B becomes
+   ``lerp(src, fog_color, f)``. Alpha is kept.
+3. The depth test compares the pixel's ``z`` with the depth stored for the
+   pixel, ``zd``: ``always``, ``z < zd``, ``z == zd``, ``z <= zd``,
+   ``z > zd``, ``z != zd``, ``z >= zd`` or ``never`` passes. A pixel that
+   fails writes nothing.
+4. A pixel that passes writes its color: ``lerp(dst, src, src.A)`` for every
+   channel, ``dst`` being the stored color, if ``blend_enable`` is set, else
+   ``src``. If ``depth_write`` is set it also writes ``z`` and keeps the stored
+   stencil.
+
+Tile
+----
+
+The tile holds color and depth words for 32 x 16 pixels. The pixel at
+``(x, y)`` belongs to lane ``x[0]``, and is held in word
+``w = {y[3:0], x[4:2]}`` of that lane's memories, in bits 31:0 if ``x[1]`` is
+0 and bits 63:32 if it is 1.
+
+Tile image
+~~~~~~~~~~
+
+A load and a flush move the whole tile as 512 words of 64 bits, in this order:
+word ``i`` is word ``i[6:0]`` of the region ``i[8:7]``, which is 0 for lane 0
+color, 1 for lane 0 depth, 2 for lane 1 color and 3 for lane 1 depth.
+
+Tile commands
+~~~~~~~~~~~~~
+
+A tile command starts once every pair accepted before it has written the
+tile, and holds the packet stream until it ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Op
+     - Sequence
+   * - load
+     - ``tfl`` sends the header ``{2'b01, 30'b0, tile_address}``. Then ``tld``
+       takes 512 words in tile image order and writes them into the tile. The
+       status word follows the last of them.
+   * - flush
+     - ``tfl`` sends the header ``{2'b10, 30'b0, tile_address}`` and then the
+       512 words of the tile image. The status word follows the last word.
+       The tile is not changed.
+   * - clear
+     - Every pixel gets ``clear_color`` and ``clear_depth``. No stream but the
+       status stream is used.
+   * - malformed (op 3)
+     - Only the error status word.
+
+``tld_ready`` is high only while a load takes words, and ``fill_ready`` only
+while a fill takes words. With ``sts_ready`` and ``tfl_ready`` held high, a
+flush sends one word each cycle.
+
+Fill command
+~~~~~~~~~~~~
+
+A fill waits until no texel read of an earlier pair is in flight, then takes
+exactly ``count`` words on the fill port and writes word ``k`` (from 0) at
+texel buffer word address ``(start + k) mod 1024``. Its status word follows
+the last word. A pair accepted after the fill reads the new words.
+
+Status stream
+-------------
+
+Every tile command, fill command and malformed packet gives exactly one
+status word, in packet order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 31:28
+     - code: 1 fill done, 2 load done, 3 flush done, 4 clear done, 15 malformed
+   * - 27:24
+     - for code 15, bits 127:124 of the packet; otherwise 0
+   * - 23:16
+     - bits 123:116 of the packet (the tag)
+   * - 15:0
+     - words moved: the fill count (1 to 1024), 512 for a load or flush, 0
+       otherwise
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Two texels of one pair in one bank word, or in a word that the
+       previous pair also read
+     - The word is read once and shared. Results are as if every texel were
+       read alone.
+   * - Two different words of one bank wanted in one cycle
+     - Results are unchanged. The packet stream loses at most ``n - 1``
+       cycles for a pair that asks one bank for ``n`` different words.
+   * - One pixel written by several pairs in flight
+     - Every pair sees the tile as left by all pairs accepted before it, so
+       depth test and blend use the newest stored values.
+   * - A read and a write of one tile word in one cycle
+     - Internal. The pairs see the outcome of the row above.
+   * - Fill against texel reads
+     - A pair accepted before the fill reads the old contents, one accepted
+       after it the new.
+   * - Tile command against pairs
+     - Pairs before the command are in the tile that the command loads over,
+       flushes or clears; pairs after it see the result of the command.
+   * - State packet against pairs
+     - As under State packets: packet order.
+   * - Fill words or tile load words offered while no command takes them
+     - They wait: ``fill_ready`` and ``tld_ready`` stay low.
+
+Throughput
+----------
+
+A pair's texel words are the words that its covered pixels with texturing
+need, counted once each. A pair is conflict-free when, after removing the words
+that the previous packet read if that packet was a pair accepted in the cycle
+before, it asks no bank for more than one word. With every pair of a stream
+offered back to back and conflict-free, and no other packet between them, the
+block accepts one pair each cycle.
+
+Reset
+-----
+
+There is one clock domain, so a reset is always of the whole block. While
+``rst_n`` is low, and for a few cycles after it rises, every ready output is
+low, and ``sts_valid`` and ``tfl_valid`` are low. No port accepts a transfer
+while the logic behind it is in reset: ``pkt_ready``, ``fill_ready`` and
+``tld_ready`` fall at least one cycle before the logic enters reset and rise at
+least one cycle after it leaves. After reset:
+
+* every packet, pair, command and status word that was in flight is lost,
+* the primitive state is 0 (texture off, planes 0, depth function always,
+  fog and blend off),
+* the texel buffer and the tile keep their contents, which are undefined after
+  power-up.
+
+The L2 ends of the fill, tile load and flush streams must be reset with
+``rst_n``, because their bursts would lose their framing if only one end were
+reset. The shader core need not be reset with the block, but must send the
+primitive state again before its next pair, and must not expect a status word
+for a command that was in flight.
+
+Scan and test
+-------------
+
+With ``test_mode`` high the reset synchronizer is bypassed, so ``rst_n``
+resets the logic directly. With ``scan_en`` high the eight scan chains shift
+from ``scan_in[i]`` to ``scan_out[i]``. Both are 0 in functional mode.
