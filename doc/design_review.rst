@@ -1,0 +1,123 @@
+ZEVIO-TEX design review
+=======================
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it: area and pin counts against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and
+the design's own hazards. Each finding below was shown with a failing case,
+and the plan was corrected for each. No target was eased. Later changes to the
+architecture get a row here too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With the bank address register loaded at the end of cycle 5 and the
+       entry allocated at the grant, an entry lives five cycles. A
+       conflict-free 2:1 minification from odd base columns then needs 18 to
+       22 entries, and runs at no more than 0.89 pairs a cycle with 16.
+     - serious
+     - Pipeline renumbered (tile write at 15). Entries are allocated in
+       cycle 7, when the bank data register loads, and the scheduler grants
+       against the count free in cycle 7, so at most 16 entries are live on
+       any conflict-free stream.
+     - bench run ``test=workload`` with the three worst-case streams,
+       ``FIGURE pair_rate`` at least 1.0
+   * - R2
+     - Every stage added between the grant and the staging read keeps each
+       entry live one cycle longer and raises the bound by four, so spare
+       latency spent there breaks throughput at any allowed depth.
+     - serious
+     - Extra stages go before cycle 4 or after cycle 9 only. Stages between
+       tile read and tile write each add one forwarded write.
+     - latency script and ``test=workload`` after every change of the
+       pipeline
+   * - R3
+     - Pair A is read and its entries freed. After a gap of five cycles
+       pair B matches A's words in the history and reads entries that were
+       reallocated and overwritten.
+     - serious
+     - The history holds only the previous cycle's requests, and is empty
+       after a cycle with no pair in the compare stage, after a fill and
+       after reset.
+     - bench run with gaps of 1 to 8 cycles between overlapping pairs
+   * - R4
+     - A tile clear is accepted in cycle k and a pair in cycle k+1, because a
+       registered ``pkt_ready`` can't see the command. The pair is written
+       about 150 cycles after it was accepted (over 500 behind a load),
+       against the limit of 22.
+     - serious
+     - ``pkt_valid`` and the packet type bits feed the D input of the
+       ``pkt_ready`` register, a named exception to the port rule.
+     - bench run with a pair right behind each command type, and the
+       latency script
+   * - R5
+     - With ``tfl_ready`` and ``sts_ready`` only registered, the output
+       registers can't know whether the word on the port was taken, so a word
+       is lost or repeated, or the stream runs at half rate.
+     - serious
+     - Each of these ready inputs drives its own stream's output hold mux
+       through one logic level, a named exception to the port rule.
+     - bench run with random back-pressure on ``sts`` and ``tfl``, and the
+       full-rate flush check
+   * - R6
+     - Reset asserts at one edge while ``pkt_ready`` still holds the high
+       value it loaded at that edge, so a packet is accepted at the next edge
+       while the logic behind the port is in reset.
+     - serious
+     - Three-stage synchronizer. The second stage clears the ready registers
+       and the third resets the logic.
+     - bench run with reset in mid-traffic with ``pkt_valid`` held high, and
+       an access in the first cycle after reset
+   * - R7
+     - Reset during a tile load after 200 of 512 words. The L2 keeps
+       offering word 200, and every later load, fill or flush is shifted.
+     - serious
+     - The L2 ends of the fill, tile load and flush streams must be reset
+       with ``rst_n``. The shader core need not be, but sends the primitive
+       state again. Stated in the interface document and the integration
+       notes.
+     - bench run with reset in mid-fill, mid-load and mid-flush, the L2
+       model reset with the block and the shader core model not
+   * - R8
+     - The status and flush output registers sit behind clock gates because
+       they hold on back-pressure. An ICG adds 47 to 110 ps at SS, so these
+       registers land up to 60 ps from the port-register mean, against 30 ps.
+     - serious
+     - Every port register is on the ungated clock, and output registers
+       hold by a data mux.
+     - the clocks check of sign-off and the project's skew script after the
+       clock tree
+   * - R9
+     - A pair that asks every bank twice was held five cycles, although its
+       eight words are granted in two.
+     - minor
+     - The stream is held for the largest number of different words asked
+       of one bank, minus one.
+     - bench run with conflicts of every shape, loss checked against the
+       bound
+   * - R10
+     - The plan claimed that a footprint always lies in four banks. With an
+       even base column it is two words in two banks.
+     - minor
+     - Restated: no two different words of one footprint share a bank.
+     - bench footprints with even and odd base columns
+   * - R11
+     - The sign-off power analysis adds the requirements' 3.0 and 2.5 mW to
+       each macro's Liberty power, which is already about 2.8 and 5.5 mW at
+       1 GHz, so about 55 mW of macro power is analysed where the
+       requirements assume 22 mW.
+     - minor
+     - No change. No setting lowers the Liberty part, and the surplus only
+       makes the 3% IR check harder. The plan's power section says so.
+     - IR figure of the sign-off run
+
+Left unchecked by the review: the exit from scan mode while reset is held,
+clock gates against the synchronous reset, the timing of the cycle-14 blend
+with forwarding (estimated at about 0.8 ns at SS), and the SLVT share.

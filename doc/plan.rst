@@ -1,0 +1,336 @@
+ZEVIO-TEX design plan
+=====================
+
+ZEVIO-TEX is the texture and pixel partition of one shader core. It is a
+single flat hard macro in ASAP7, clocked by ``gpu_clk`` at 1.0 GHz, with about
+51,000 placed cells and eight SRAM macros. One pixel pair enters per cycle from
+the shader core to the north. Each pixel is textured by a bilinear filter,
+modulated, fogged, blended and depth tested, and the result is written into a
+32x16 tile held in four tile macros. Texels come from a four-bank texel buffer
+that the L2 fills from the south, and tiles are loaded from and flushed to the
+L2 through the south edge. The GPU carries eight copies of the macro.
+
+What is seen at the ports is specified in the ZEVIO-TEX interface document.
+This plan gives the implementation: units, pipeline, memories, clocking,
+reset, scan, power and floorplan, with the main sizes and margins derived.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Target
+   * - Clock
+     - ``gpu_clk``, 1.000 ns at SS 0.63 V 100 C with 5% OCV, hold also at FF
+   * - Uncertainty
+     - setup 30 ps, hold 8 ps
+   * - Modes
+     - ``func`` (scan_en = test_mode = 0) and ``shift`` (both 1, 10 ns)
+   * - North port budgets
+     - input 450 ps, output 450 ps outside the block
+   * - South port budgets
+     - input 500 ps, output 550 ps outside the block
+   * - Throughput
+     - one pair a cycle on conflict-free streams (2 Gpixel/s)
+   * - Latency
+     - at most 22 cycles from pair accepted to tile write, without conflicts
+   * - Outline
+     - 4:1 strip, 52% utilization at RTL freeze
+   * - Layers
+     - signals M1 to M7, M8 and M9 for power
+   * - Threshold voltage
+     - LVT throughout, SLVT on at most 32% of cells
+   * - Static IR drop
+     - 3% per rail
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 26 22
+
+   * - Unit
+     - Module
+     - Instances
+     - Planned cells
+   * - Packet input, decode, command sequencing
+     - ``tex_pkt_in``
+     - ``u_pkt_in``
+     - 2,000
+   * - Pixel lanes (planes, texel addresses, weights)
+     - ``tex_lane``
+     - ``u_lane0``, ``u_lane1``
+     - 8,500
+   * - Address aligner and bank scheduler
+     - ``tex_aligner``
+     - ``u_aligner``
+     - 4,500
+   * - Texel banks
+     - ``tex_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - in aligner and staging
+   * - Texel staging file
+     - ``tex_staging``
+     - ``u_staging``
+     - 8,000
+   * - Bilinear filters
+     - ``tex_filter``
+     - ``u_filter0``, ``u_filter1``
+     - 12,000
+   * - Post units
+     - ``tex_post``
+     - ``u_post0``, ``u_post1``
+     - 13,000
+   * - Tile macros
+     - ``tex_tile_ram``
+     - ``u_color0``, ``u_depth0``, ``u_color1``, ``u_depth1``
+     -
+   * - Tile load, flush and clear
+     - ``tex_tile_if``
+     - ``u_tile_if``
+     - 2,000
+   * - Fill port and status stream
+     - ``tex_fill_if``, ``tex_status``
+     - ``u_fill_if``, ``u_status``
+     - 1,000
+   * - Clock gates and reset synchronizer
+     - ``tex_clock_gate``, ``tex_reset_sync``
+     - many, ``u_reset_sync``
+     -
+
+SRAMs, clock gates and the reset synchronizer are instantiated only inside
+their wrappers. Every unit is built at full size.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 16 14 24
+
+   * - Instances
+     - Macro
+     - Words x bits
+     - Ports
+     - Use
+   * - ``u_bank0..3/u_ram``
+     - ``fakeram_256x64`` (16.72 x 42.0 um)
+     - 256 x 64
+     - one read/write
+     - texel bank, two texels a word
+   * - ``u_color0/u_ram``, ``u_color1/u_ram``
+     - ``fakeregfile_128x64`` (8.36 x 33.6 um)
+     - 128 x 64
+     - 1R1W, bit mask
+     - color of one lane's 256 pixels
+   * - ``u_depth0/u_ram``, ``u_depth1/u_ram``
+     - ``fakeregfile_128x64``
+     - 128 x 64
+     - 1R1W, bit mask
+     - depth and stencil of one lane's 256 pixels
+
+Both macros have typical-only Liberty views, derated by 10% in timing, so every
+figure that rests on them is an estimate. The kit's simulation model of the
+register file has the ports of a single-port RAM, so the project keeps its own
+models of both macros under ``macros/``.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which a fragment pair is accepted, and a cycle number
+is the cycle at whose closing edge the work is registered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Cycle
+     - Unit
+     - Work
+   * - 0
+     - ``u_pkt_in``
+     - handshake, packet registered at the port
+   * - 1
+     - ``u_pkt_in``
+     - decode, fields registered for the lanes
+   * - 2 to 3
+     - lanes
+     - LOD shift, half-texel offset, wrap, four word addresses and banks,
+       weights
+   * - 4
+     - aligner
+     - compare of the eight addresses with each other and with the previous
+       cycle's requests
+   * - 5
+     - aligner
+     - duplicate masks, round-robin bank grant, bank address registers loaded
+   * - 6
+     - banks
+     - SRAM captures the address
+   * - 7
+     - banks, staging
+     - read data registered beside the macro, staging entry allocated
+   * - 8
+     - staging
+     - entry written
+   * - 9
+     - staging, filters
+     - read from registered indices into the filter input registers
+   * - 10 to 11
+     - filters
+     - horizontal lerps, then the vertical lerp
+   * - 12 to 13
+     - post
+     - modulate and fog; tile read address captured (12), read data
+       registered (13)
+   * - 14
+     - post
+     - source-alpha blend, depth test, forwarding of pending tile writes
+   * - 15
+     - post
+     - tile write captured by the tile macros
+
+The latency from accept to tile write is 15 cycles against the limit of 22.
+Extra stages may go before cycle 4 or after cycle 9 only. Each stage between
+the grant and the staging read keeps every entry live one cycle longer and
+raises the entry bound by four, and each stage between the tile read and the
+tile write adds one pending write to forward.
+
+State packets and tile commands travel down the pipeline in order, each in
+one slot. A unit updates its own copy of the state fields it uses when the
+state packet passes its stage.
+
+Staging file sizing
+-------------------
+
+An entry is allocated in cycle 7, written in cycle 8, read in cycle 9 and
+freed in the cycle after its last read. The scheduler grants in cycle 5
+against the count of entries that will be free in cycle 7. With no bank asked
+twice, the pairs in cycles 7, 8 and 9 hold at most four new words each, and
+the pair in cycle 9 reads at most eight different words (four of its own and
+four shared with the pair before it), so at most
+
+.. code-block:: text
+
+   4 (cycle 7) + 4 (cycle 8) + 8 (cycle 9) = 16 entries
+
+are live at once. ``STAGING_DEPTH`` is therefore at least 16. Within the
+range of 16 to 24 it is set to the value that brings the block nearest its
+planned 51,000 cells. The staging read runs from a registered index to a
+filter input register in one cycle, and forms the path group ``staging``.
+
+Clocking
+--------
+
+``gpu_clk`` is the only clock. It enters on the west edge at mid-height. The
+tree is built from a trunk along the long axis to the middle of the strip,
+with gated branches balanced against free ones and the SRAM clock pins
+balanced with the registers that feed them. Clock gates are ICG cells behind
+``tex_clock_gate``, with the test enable on ``scan_en``. They gate idle
+pipeline stages and the write of each staging entry, and never a port
+register, because the gate's delay (47 to 110 ps at SS) would move the register
+outside the port-register skew window of 30 ps.
+
+Setup budget at SS, for a register-to-register path:
+
+.. code-block:: text
+
+   period                    1000 ps
+   setup uncertainty          -30 ps
+   clock-to-Q and setup      ~-80 ps
+   OCV on a 300 ps tree      ~-30 ps
+   left for logic and wire   ~860 ps
+
+Port budgets count from the mean clock arrival at the registers. A north
+input arrives 450 ps after the edge and leaves 520 ps for the pin-to-register
+wire and setup, and a north output must leave the block 550 ps after the edge.
+South inputs arrive at 500 ps, and south outputs have 450 ps. Every north and
+south port is registered directly at the pin, with two named exceptions:
+``pkt_valid`` and the type bits of ``pkt_data`` feed the D input of the
+``pkt_ready`` register, and ``sts_ready`` and ``tfl_ready`` drive the hold mux
+of their own output registers through one logic level.
+
+Reset
+-----
+
+``rst_n`` is sampled by the three-stage synchronizer ``tex_reset_sync``. Every
+other register has a synchronous reset or none, because ASAP7 scan flops have
+no asynchronous reset. The second stage clears the ready registers and the
+third resets the logic, so ready falls one cycle before the logic enters reset
+and rises one cycle after it leaves. In test mode the synchronizer is
+bypassed. The L2 ends of the fill, tile load and flush streams must be reset
+with ``rst_n``, and the shader core must send the primitive state again after a
+reset.
+
+Scan
+----
+
+Every flip-flop is replaced by a scan flop (``SDFHx1``) after the floorplan,
+and eight chains of equal length (within one flop) are stitched by placement
+from ``scan_in[i]`` to ``scan_out[i]`` on the west edge. Shift runs at 100 MHz
+in mode ``shift``. The chains invert, because ASAP7 scan flops have only a QN
+output. ``scan_en`` reaches every scan flop and clock gate through a buffer
+tree. No chain ends on the synchronizer's first stage.
+
+Power
+-----
+
+The grid has followpin rails on M1 and M2, straps on M5 and M6 that also reach
+the SRAMs' M4 supply stripes, and straps on M8 and M9 that are the block's
+supply pins. Signals route on M1 to M7, and over the macros on M5 to M7 only.
+
+The sign-off analysis adds 3.0 mW for each texel bank and 2.5 mW for each
+tile macro to the power that the workload gives each instance. That power
+already contains the macros' own Liberty power (about 2.8 mW and 5.5 mW at
+1 GHz), so about 55 mW of macro power is analysed where the requirements assume
+22 mW. No setting can lower the Liberty part, and the surplus only makes the
+3% IR check harder.
+
+Floorplan
+---------
+
+The outline is a 4:1 strip, north and south being the long edges. Its first
+size comes from the cell area and the macro area at 52% utilization:
+
+.. code-block:: text
+
+   standard cells   51,000 x ~0.125 um2          ~6,400 um2
+   texel banks      4 x 16.72 x 42.0              2,809 um2
+   tile macros      4 x 8.36 x 33.6               1,124 um2
+   core             (6,400 + 3,933) / 0.52       ~19,900 um2
+   strip            width = 2 x sqrt(19,900)     ~282 x 70.5 um
+
+The floorplan script derives the outline from the synthesized area, and the
+outline is fixed at RTL freeze.
+
+.. code-block:: text
+
+   north: pkt_* and sts_* over the middle third
+   +------------------------------------------------------------------------+
+   | post0    filter0    lanes, pkt_in, aligner, staging    filter1   post1  |
+   |                                                                        |
+   | [C0][D0] post0/tile_if [B0] [B1] fill_if [B2] [B3] post1 [D1][C1]      |
+   +------------------------------------------------------------------------+
+   west: gpu_clk, rst_n, scan_*      south: fill_*, tld_*, tfl_* over the middle third
+
+The eight macros stand flush with the south core edge in one row. Lane 0's
+color and depth macros sit at the west end and lane 1's at the east end,
+because each post unit works only on its own lane's tile. The four banks sit
+in the middle beside the fill port. Every macro's pin edge faces the logic
+that uses it: west-half macros are placed in orientation MY and east-half
+macros in R0, because the macros' pins are on their left edge. Each pin edge
+has a channel of at least 10 um for the bank address and data registers and
+the hold buffers that the SRAM pins need. The staging file and aligner sit
+directly north of the banks, with the filters on either side and the post
+units beyond them, so that the 256 read bits fan out over the shortest
+distance.
+
+Hierarchy
+---------
+
+The block is one flat level with no hardened partition, so there is no
+hierarchy to time flat: sign-off timing of the block is already flat.
