@@ -443,8 +443,10 @@ tile, and holds the packet stream until it ends.
    * - malformed (op 3)
      - Only the error status word.
 
-``tld_ready`` is high only while a load takes words, and ``fill_ready`` only
-while a fill takes words. With ``sts_ready`` and ``tfl_ready`` held high, a
+``tld_ready`` is high only while a load takes words, after its header has
+been sent, and ``fill_ready`` only while a fill takes words. Both fall right
+after the last word of the command, and no status word is sent before the last
+data word of its command has been transferred. With ``sts_ready`` and ``tfl_ready`` held high, a
 flush sends one word each cycle.
 
 Fill command
@@ -513,21 +515,31 @@ Throughput
 ----------
 
 A pair's texel words are the words that its covered pixels with texturing
-need, counted once each. A pair is conflict-free when, after removing the words
-that the previous packet read if that packet was a pair accepted in the cycle
-before, it asks no bank for more than one word. With every pair of a stream
+need, counted once each. A pair is conflict-free when, after removing every word
+that the previous packet read (whether it shared it or asked for it), if that
+packet was a pair accepted in the cycle before, it asks no bank for more than
+one word. With every pair of a stream
 offered back to back and conflict-free, and no other packet between them, the
 block accepts one pair each cycle.
 
 Reset
 -----
 
-There is one clock domain, so a reset is always of the whole block. While
-``rst_n`` is low, and for a few cycles after it rises, every ready output is
-low, and ``sts_valid`` and ``tfl_valid`` are low. No port accepts a transfer
-while the logic behind it is in reset: ``pkt_ready``, ``fill_ready`` and
-``tld_ready`` fall at least one cycle before the logic enters reset and rise at
-least one cycle after it leaves. After reset:
+There is one clock domain, so a reset is always of the whole block. ``rst_n``
+is sampled at every rising edge of ``gpu_clk`` by a three-stage synchronizer.
+Counting the edges at which ``rst_n`` is sampled low as 1, 2, 3 and so on:
+
+* a transfer at edge 1, 2 or 3 may take place and is then lost,
+* the ready outputs are low after edge 3, the logic is reset at edge 4 and
+  every later edge, and ``sts_valid`` and ``tfl_valid`` are low after edge 4,
+* counting the edges at which ``rst_n`` is sampled high again as 1, 2, 3 and
+  so on, edge 3 is the last at which the logic is reset, the ready outputs
+  stay low until after edge 4, and the first transfer can take place at
+  edge 5.
+
+So no port accepts a transfer while the logic behind it is in reset, and every
+ready output falls one cycle before the logic enters reset and rises one cycle
+after it leaves. After reset:
 
 * every packet, pair, command and status word that was in flight is lost,
 * the primitive state is 0 (texture off, planes 0, depth function always,
@@ -546,4 +558,5 @@ Scan and test
 
 With ``test_mode`` high the reset synchronizer is bypassed, so ``rst_n``
 resets the logic directly. With ``scan_en`` high the eight scan chains shift
-from ``scan_in[i]`` to ``scan_out[i]``. Both are 0 in functional mode.
+from ``scan_in[i]`` to ``scan_out[i]``. Both are 0 in functional mode, and
+``scan_out`` is 0 whenever ``scan_en`` is low.

@@ -1,0 +1,5 @@
+model/tex_model_pkg.sv
+tb/tex_bench_pkg.sv
+tb/tex_test_pkg.sv
+tb/tex_port_checker.sv
+tb/zevio_tex_tb.sv
