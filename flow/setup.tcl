@@ -1,0 +1,39 @@
+set platform $::env(FLOW_PLATFORM)
+set build $::env(FLOW_BUILD)
+set nldm $platform/lib/NLDM
+
+# technology and cells
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeregfile_128x64.lef
+
+# slow corner
+foreach flavour {LVT SLVT} {
+    read_liberty $nldm/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
+    read_liberty $nldm/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz
+    read_liberty $nldm/asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz
+    read_liberty $nldm/asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz
+    read_liberty $nldm/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz
+}
+read_liberty $nldm/fakeram_256x64.lib
+read_liberty $nldm/fakeregfile_128x64.lib
+
+# design
+set design $::env(FLOW_INPUT)
+if {[file extension $design] eq ".odb"} {
+    read_db $design
+} else {
+    read_verilog $design
+    link_design zevio_tex
+}
+
+# wires
+source $platform/setRC.tcl
+
+# cells the repairs may not use
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFL* DFFASRHQN* DHL* DLL* DFFHQx4*}
+
+# repairs for slew and load take lvt, and slvt stays where synthesis put it
+set_dont_use *_ASAP7_75t_SL

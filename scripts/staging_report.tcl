@@ -1,0 +1,42 @@
+source [file dirname [info script]]/../flow/setup.tcl
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+set paths [find_timing_paths -path_group staging -path_delay max -group_path_count 1]
+if {[llength $paths] == 0} {
+    puts "staging report: no timed path in group staging"
+    exit 1
+}
+set slack [get_property [lindex $paths 0] slack]
+
+# cell area by unit and flavour
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set staging_area 0.0
+set staging_cells 0
+set staging_slvt 0
+set design_cells 0
+set design_slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+    set slvt [string match *_SL [$master getName]]
+    incr design_cells
+    incr design_slvt $slvt
+    if {[string match u_staging.* [$inst getName]]} {
+        set staging_area [expr {$staging_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+        incr staging_cells
+        incr staging_slvt $slvt
+    }
+}
+if {$staging_cells == 0} {
+    puts "staging report: no cell of u_staging"
+    exit 1
+}
+
+puts [format "staging_worst_slack_ps %.1f" $slack]
+puts [format "staging_cell_area_um2 %.1f" $staging_area]
+puts [format "staging_cells %d" $staging_cells]
+puts [format "staging_slvt_pct %.1f" [expr {100.0 * $staging_slvt / $staging_cells}]]
+puts [format "design_cells %d" $design_cells]
+puts [format "design_slvt_pct %.1f" [expr {100.0 * $design_slvt / $design_cells}]]
