@@ -55,10 +55,10 @@ SS_LIBS = $(foreach vt,LVT SLVT,$(foreach group,SEQ_$(vt)_SS_nldm_220123.lib INV
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
-equiv: $(BUILD)/3_1_global.v $(BUILD)/1_synth.v
+equiv: $(BUILD)/3_place.v $(BUILD)/1_synth.v
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in $(LOGS)
 	$(call run_logged,$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SS_LIBS)) --remove-port scan_out -o $(EQUIV_DIR)/in/reference.v $(RTL),$(LOGS)/equiv_reference.log)
-	python3 scripts/remove_port.py scan_out $(BUILD)/3_1_global.v $(EQUIV_DIR)/in/placed.v
+	python3 scripts/remove_port.py scan_out $(BUILD)/3_place.v $(EQUIV_DIR)/in/placed.v
 	cp -r $(BUILD)/synth_stages $(EQUIV_DIR)/in/stages
 	@{ echo "input_paths:"; \
 	   echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
@@ -80,3 +80,10 @@ equiv: $(BUILD)/3_1_global.v $(BUILD)/1_synth.v
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml
 
 comma := ,
+
+# accept-to-tile-write latency, white-box, in the four-state simulator
+SIM := poppy sim
+latency:
+	@mkdir -p build/latency
+	$(SIM) $(RTL) macros/*.v scripts/latency_tb.sv --top latency_tb > build/latency/latency.log 2>&1 || { tail -20 build/latency/latency.log; exit 1; }
+	@grep -h "^FIGURE\|^LATENCY" build/latency/latency.log
