@@ -16,7 +16,7 @@ BUILD := build/flow
 LOGS := $(BUILD)/logs
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: all synth floorplan place flow-ci equiv early check-floorplan staging-report clean FORCE
+.PHONY: all synth floorplan place flow-ci equiv early check-floorplan staging-report latency ci function clean FORCE
 all: place check-floorplan staging-report
 
 synth: $(BUILD)/1_synth.v
@@ -50,6 +50,14 @@ $(BUILD)/3_place.sum: $(BUILD)/3_1_global.odb flow/setup.tcl flow/place.tcl $(SD
 early: $(BUILD)/3_place.def
 	@test -f $(SIGNOFF_CONFIG) || { echo "$(SIGNOFF_CONFIG) is missing"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def
+
+# the testbench, its coverage and mutants in the sign-off command
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# what every landing must pass
+ci: function
+	$(MAKE) latency place flow-ci check-floorplan staging-report equiv early
 
 clean:
 	rm -rf $(BUILD)
