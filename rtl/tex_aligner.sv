@@ -1,7 +1,7 @@
 module tex_aligner
   import tex_pkg::*;
 #(
-  parameter int STAGING_DEPTH = 16
+  parameter int STAGING_DEPTH = 24
 ) (
   input  logic                            clk,
   input  logic                            reset,
@@ -12,7 +12,10 @@ module tex_aligner
   input  logic [1:0][3:0][7:0]            texel_word,
   input  logic [1:0][3:0]                 texel_half,
   output logic                            front_advance,
+  output logic [GRANT_PAIRS-1:0]          queue_load,
+  output logic [GRANT_PAIRS-2:0]          queue_from_behind,
   output logic                            pair_issue,
+  output logic                            grant_busy,
   output logic [3:0]                      bank_read,
   output logic [3:0][7:0]                 bank_address,
   output logic [STAGING_DEPTH-1:0]        entry_write,
@@ -21,6 +24,7 @@ module tex_aligner
 );
 
   localparam int GROUP_MAX = (STAGING_DEPTH + 3) / 4;
+  localparam int OWNER_BITS = $clog2(GRANT_PAIRS);
 
   // two word slots per bank, one per footprint
   typedef struct packed {
@@ -32,15 +36,18 @@ module tex_aligner
     logic [1:0][3:0]      request_half;
   } pair_info_t;
 
+  // one cycle of bank reads, each for the pair at its owner's place in the grant stage
   typedef struct packed {
-    logic       first;
-    logic       last;
-    logic [3:0] grant;
-    logic [3:0] pick;
-    pair_info_t info;
+    logic                       first;
+    logic                       last;
+    logic [3:0]                 grant;
+    logic [3:0][OWNER_BITS-1:0] owner;
+    logic [3:0]                 pick;
+    pair_info_t                 info;
   } slot_t;
 
   typedef logic [3:0][1:0][GROUP_BITS-1:0] table_t;
+  typedef logic [3:0][1:0][7:0] words_t;
 
   function automatic int group_size(int bank);
     return (STAGING_DEPTH - bank + 3) / 4;
@@ -49,17 +56,27 @@ module tex_aligner
   logic [1:0][3:0]        lane_wants;
   logic [1:0][3:0][7:0]   lane_word;
   logic [3:0]             same_word;
-  pair_info_t             next_info;
-  logic [3:0][1:0][7:0]   next_word;
+  pair_info_t             arriving_info;
+  words_t                 arriving_word;
+  logic                   history_valid;
+  logic [3:0][1:0]        tail_slot_valid;
+  words_t                 tail_word;
 
-  logic                   s4_valid;
-  logic                   s4_first;
-  pair_info_t             s4_info;
-  logic [3:0][1:0][7:0]   s4_word;
-  logic [3:0][1:0]        s4_granted;
+  logic [GRANT_PAIRS-1:0] queue_valid;
+  logic [GRANT_PAIRS:0]   behind_valid;
+  logic [GRANT_PAIRS-1:0] stays;
+  logic [GRANT_PAIRS-1:0] front_stays;
+  logic [GRANT_PAIRS-1:0] arrive;
+  pair_info_t             queue_info [GRANT_PAIRS];
+  words_t                 queue_word [GRANT_PAIRS];
+  logic [3:0][1:0]        queue_granted [GRANT_PAIRS];
+  logic                   head_first;
+  logic                   head_open;
 
-  logic [3:0][1:0]        need;
+  logic [3:0][1:0]        need [GRANT_PAIRS];
+  logic [3:0][1:0]        taken [GRANT_PAIRS];
   logic [3:0][1:0]        left;
+  logic [3:0][OWNER_BITS-1:0] owner;
   logic [3:0]             pick;
   logic [3:0]             grant;
   logic [3:0]             bank_free;
@@ -72,19 +89,21 @@ module tex_aligner
   logic                   s7_valid;
   slot_t                  s7;
   table_t                 s7_table;
+  table_t                 s7_ahead_table [1:GRANT_PAIRS-1];
   logic                   s8_valid;
   logic [3:0][1:0]        s8_slot_valid;
   table_t                 s8_table;
 
   logic [STAGING_DEPTH-1:0] busy;
+  logic [3:0][3:0]          busy_count;
   logic [STAGING_DEPTH-1:0] release_mask;
   logic [STAGING_DEPTH-1:0] next_entry_write;
   logic [3:0][1:0]          release_now;
   logic [3:0][1:0]          release_next;
   logic [3:0][GROUP_BITS-1:0] allocated;
   table_t                   next_table;
+  table_t                   next_ahead_table [1:GRANT_PAIRS-1];
 
-  logic s4_clk;
   logic s5_clk;
   logic s6_clk;
   logic s7_clk;
@@ -107,45 +126,58 @@ module tex_aligner
 
     for (int bank = 0; bank < 4; bank++) begin
       same_word[bank] = lane_wants[0][bank] && lane_wants[1][bank] && lane_word[0][bank] == lane_word[1][bank];
-      next_info.slot_valid[bank][0] = lane_wants[0][bank] || lane_wants[1][bank];
-      next_info.slot_valid[bank][1] = lane_wants[0][bank] && lane_wants[1][bank] && !same_word[bank];
-      next_word[bank][0] = lane_wants[0][bank] ? lane_word[0][bank] : lane_word[1][bank];
-      next_word[bank][1] = lane_word[1][bank];
+      arriving_info.slot_valid[bank][0] = lane_wants[0][bank] || lane_wants[1][bank];
+      arriving_info.slot_valid[bank][1] = lane_wants[0][bank] && lane_wants[1][bank] && !same_word[bank];
+      arriving_word[bank][0] = lane_wants[0][bank] ? lane_word[0][bank] : lane_word[1][bank];
+      arriving_word[bank][1] = lane_word[1][bank];
     end
 
-    // temporal compare with the pair in the grant stage
+    // temporal compare with the newest pair of the grant stage
     for (int bank = 0; bank < 4; bank++) begin
       for (int slot = 0; slot < 2; slot++) begin
         logic hit_first;
         logic hit_second;
-        hit_first = s4_valid && s4_info.slot_valid[bank][0] && next_word[bank][slot] == s4_word[bank][0];
-        hit_second = s4_valid && s4_info.slot_valid[bank][1] && next_word[bank][slot] == s4_word[bank][1];
-        next_info.inherit[bank][slot] = next_info.slot_valid[bank][slot] && (hit_first || hit_second);
-        next_info.source[bank][slot] = hit_second;
+        hit_first = history_valid && tail_slot_valid[bank][0] && arriving_word[bank][slot] == tail_word[bank][0];
+        hit_second = history_valid && tail_slot_valid[bank][1] && arriving_word[bank][slot] == tail_word[bank][1];
+        arriving_info.inherit[bank][slot] = arriving_info.slot_valid[bank][slot] && (hit_first || hit_second);
+        arriving_info.source[bank][slot] = hit_second;
       end
     end
 
-    next_info.request_bank = texel_bank;
-    next_info.request_half = texel_half;
+    arriving_info.request_bank = texel_bank;
+    arriving_info.request_half = texel_half;
     // lane 1 slots
     for (int texel = 0; texel < 4; texel++) begin
-      next_info.second_slot[texel] = next_info.slot_valid[texel_bank[1][texel]][1];
+      arriving_info.second_slot[texel] = arriving_info.slot_valid[texel_bank[1][texel]][1];
+    end
+  end
+
+  // newest pair of the grant stage
+  always_comb begin
+    tail_slot_valid = queue_info[0].slot_valid;
+    tail_word = queue_word[0];
+    for (int position = 1; position < GRANT_PAIRS; position++) begin
+      if (queue_valid[position]) begin
+        tail_slot_valid = queue_info[position].slot_valid;
+        tail_word = queue_word[position];
+      end
+    end
+  end
+
+  // a bubble in the compare stage empties the history, so that a match always names a held entry
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      history_valid <= 1'b0;
+    end else begin
+      history_valid <= pair_valid && (front_advance || history_valid);
     end
   end
 
   // free entries at allocation, two cycles ahead
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      logic [3:0] busy_count;
       logic [3:0] committed;
       logic [3:0] available;
-      busy_count = 4'd0;
-      for (int index = 0; index < GROUP_MAX; index++) begin
-        if (4 * index + bank < STAGING_DEPTH) begin
-          busy_count = busy_count + {3'd0, busy[4 * index + bank]};
-        end
-      end
-
       for (int slot = 0; slot < 2; slot++) begin
         logic kept_now;
         logic kept_next;
@@ -159,68 +191,134 @@ module tex_aligner
         release_next[bank][slot] = s7_valid && s7.last && s7.info.slot_valid[bank][slot] && !kept_next;
       end
 
-      committed = busy_count + {3'd0, s6_valid && s6.grant[bank]} + {3'd0, s5_valid && s5.grant[bank]};
+      committed = busy_count[bank] + {3'd0, s6_valid && s6.grant[bank]} + {3'd0, s5_valid && s5.grant[bank]};
       available = 4'(group_size(bank)) + {3'd0, release_now[bank][0]} + {3'd0, release_now[bank][1]}
                   + {3'd0, release_next[bank][0]} + {3'd0, release_next[bank][1]};
       bank_free[bank] = committed < available;
     end
   end
 
-  // grant, one word per bank
+  // grant, one word per bank, to the oldest pair that wants the bank
   always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      for (int slot = 0; slot < 2; slot++) begin
-        need[bank][slot] = s4_valid && s4_info.slot_valid[bank][slot] && !s4_info.inherit[bank][slot] && !s4_granted[bank][slot];
-      end
-      pick[bank] = !need[bank][0];
-      grant[bank] = (need[bank][0] || need[bank][1]) && bank_free[bank];
-      for (int slot = 0; slot < 2; slot++) begin
-        left[bank][slot] = need[bank][slot] && !(grant[bank] && pick[bank] == slot[0]);
-      end
-      bank_address[bank] = s4_word[bank][pick[bank]];
-    end
-  end
-
-  assign hold = |left;
-  assign front_advance = !hold;
-  assign pair_issue = s4_valid && !hold;
-  assign bank_read = grant;
-
-  // grant stage
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      s4_valid <= 1'b0;
-    end else if (front_advance) begin
-      s4_valid <= pair_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (front_advance) begin
-      s4_first <= 1'b1;
-      s4_granted <= '0;
-    end else begin
-      s4_first <= 1'b0;
+    for (int position = 0; position < GRANT_PAIRS; position++) begin
       for (int bank = 0; bank < 4; bank++) begin
         for (int slot = 0; slot < 2; slot++) begin
-          if (grant[bank] && pick[bank] == slot[0]) begin
-            s4_granted[bank][slot] <= 1'b1;
-          end
+          need[position][bank][slot] = queue_valid[position] && queue_info[position].slot_valid[bank][slot]
+                                       && !queue_info[position].inherit[bank][slot] && !queue_granted[position][bank][slot];
+        end
+      end
+    end
+
+    for (int bank = 0; bank < 4; bank++) begin
+      logic found;
+      found = 1'b0;
+      owner[bank] = '0;
+      for (int position = 0; position < GRANT_PAIRS; position++) begin
+        if (!found && need[position][bank] != 2'b00) begin
+          owner[bank] = OWNER_BITS'(position);
+          found = 1'b1;
+        end
+      end
+      pick[bank] = !need[owner[bank]][bank][0];
+      grant[bank] = found && bank_free[bank];
+      bank_address[bank] = queue_word[owner[bank]][bank][pick[bank]];
+
+      // the head pair owns every bank it wants
+      left[bank][0] = need[0][bank][0] && !bank_free[bank];
+      left[bank][1] = need[0][bank][1] && (need[0][bank][0] || !bank_free[bank]);
+    end
+
+    for (int position = 0; position < GRANT_PAIRS; position++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int slot = 0; slot < 2; slot++) begin
+          taken[position][bank][slot] = grant[bank] && owner[bank] == OWNER_BITS'(position) && pick[bank] == slot[0];
         end
       end
     end
   end
 
-  tex_clock_gate u_s4_gate (
-    .clk(clk),
-    .enable(front_advance && pair_valid),
-    .scan_en(scan_en),
-    .gated_clk(s4_clk)
-  );
+  assign hold = |left;
+  assign pair_issue = queue_valid[0] && !hold;
+  assign bank_read = grant;
+  assign grant_busy = queue_valid[0];
 
-  always_ff @(posedge s4_clk) begin
-    s4_info <= next_info;
-    s4_word <= next_word;
+  // the grant stage moves up when its head leaves, and the stream stops only when every place is held
+  assign head_open = !queue_valid[0] || !hold;
+  assign front_advance = !queue_valid[GRANT_PAIRS - 1] || pair_issue;
+  assign behind_valid = {1'b0, queue_valid};
+
+  always_comb begin
+    for (int position = 0; position < GRANT_PAIRS; position++) begin
+      stays[position] = head_open ? behind_valid[position + 1] : queue_valid[position];
+    end
+    front_stays = {stays[GRANT_PAIRS-2:0], 1'b1};
+    for (int position = 0; position < GRANT_PAIRS; position++) begin
+      arrive[position] = pair_valid && front_advance && !stays[position] && front_stays[position];
+      queue_load[position] = (head_open && behind_valid[position + 1]) || arrive[position];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queue_valid <= '0;
+    end else begin
+      queue_valid <= stays | arrive;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_first <= queue_load[0];
+  end
+
+  // the last place takes only arriving pairs, the others also the pair behind them
+  for (genvar position = 0; position < GRANT_PAIRS; position++) begin : g_queue
+    logic            queue_clk;
+    pair_info_t      stored_info;
+    words_t          stored_word;
+    logic [3:0][1:0] stored_granted;
+
+    tex_clock_gate u_gate (
+      .clk(clk),
+      .enable(queue_load[position]),
+      .scan_en(scan_en),
+      .gated_clk(queue_clk)
+    );
+
+    if (position == GRANT_PAIRS - 1) begin : g_last
+      always_ff @(posedge queue_clk) begin
+        stored_info <= arriving_info;
+        stored_word <= arriving_word;
+      end
+
+      always_ff @(posedge clk) begin
+        stored_granted <= queue_load[position] ? '0 : stored_granted | taken[position];
+      end
+    end else begin : g_inner
+      logic from_behind;
+
+      assign from_behind = queue_valid[position + 1];
+      assign queue_from_behind[position] = from_behind;
+
+      always_ff @(posedge queue_clk) begin
+        stored_info <= from_behind ? queue_info[position + 1] : arriving_info;
+        stored_word <= from_behind ? queue_word[position + 1] : arriving_word;
+      end
+
+      // a pair that moves up keeps the words it read ahead
+      always_ff @(posedge clk) begin
+        if (!queue_load[position]) begin
+          stored_granted <= stored_granted | taken[position];
+        end else if (from_behind) begin
+          stored_granted <= queue_granted[position + 1] | taken[position + 1];
+        end else begin
+          stored_granted <= '0;
+        end
+      end
+    end
+
+    assign queue_info[position] = stored_info;
+    assign queue_word[position] = stored_word;
+    assign queue_granted[position] = stored_granted;
   end
 
   // issued slots
@@ -231,7 +329,7 @@ module tex_aligner
       s7_valid <= 1'b0;
       s8_valid <= 1'b0;
     end else begin
-      s5_valid <= s4_valid;
+      s5_valid <= queue_valid[0];
       s6_valid <= s5_valid;
       s7_valid <= s6_valid;
       s8_valid <= s7_valid && s7.last;
@@ -240,17 +338,18 @@ module tex_aligner
 
   tex_clock_gate u_s5_gate (
     .clk(clk),
-    .enable(s4_valid),
+    .enable(queue_valid[0]),
     .scan_en(scan_en),
     .gated_clk(s5_clk)
   );
 
   always_ff @(posedge s5_clk) begin
-    s5.first <= s4_first;
+    s5.first <= head_first;
     s5.last <= !hold;
     s5.grant <= grant;
+    s5.owner <= owner;
     s5.pick <= pick;
-    s5.info <= s4_info;
+    s5.info <= queue_info[0];
   end
 
   tex_clock_gate u_s6_gate (
@@ -284,26 +383,45 @@ module tex_aligner
                             || (release_now[entry % 4][1] && s8_table[entry % 4][1] == GROUP_BITS'(entry / 4));
     end
 
-    // a first slot copies inherited entries from the previous pair, whose last slot is one stage ahead
+    // a first slot copies inherited entries from the previous pair, whose last slot is one stage ahead,
+    // and the entries read ahead for it; the tables of the pairs behind move up with it
     for (int bank = 0; bank < 4; bank++) begin
       for (int slot = 0; slot < 2; slot++) begin
-        if (s6.first) begin
-          next_table[bank][slot] = s6.info.inherit[bank][slot] ? s7_table[bank][s6.info.source[bank][slot]] : allocated[bank];
-        end else if (s6.grant[bank] && s6.pick[bank] == slot[0]) begin
+        logic own;
+        own = s6.grant[bank] && s6.owner[bank] == '0 && s6.pick[bank] == slot[0];
+        if (s6.first && s6.info.inherit[bank][slot]) begin
+          next_table[bank][slot] = s7_table[bank][s6.info.source[bank][slot]];
+        end else if (own) begin
           next_table[bank][slot] = allocated[bank];
+        end else if (s6.first) begin
+          next_table[bank][slot] = s7_ahead_table[1][bank][slot];
         end else begin
           next_table[bank][slot] = s7_table[bank][slot];
+        end
+
+        for (int position = 1; position < GRANT_PAIRS; position++) begin
+          logic early;
+          int   behind;
+          early = s6.grant[bank] && s6.owner[bank] == OWNER_BITS'(position) && s6.pick[bank] == slot[0];
+          behind = s6.first && position < GRANT_PAIRS - 1 ? position + 1 : position;
+          next_ahead_table[position][bank][slot] = early ? allocated[bank] : s7_ahead_table[behind][bank][slot];
         end
       end
     end
   end
 
+  // busy entries of each bank, also counted so that no adder tree sits in front of the grant
   always_ff @(posedge clk) begin
     if (reset) begin
       busy <= '0;
+      busy_count <= '0;
       entry_write <= '0;
     end else begin
       busy <= (busy & ~release_mask) | next_entry_write;
+      for (int bank = 0; bank < 4; bank++) begin
+        busy_count[bank] <= busy_count[bank] + {3'd0, s6_valid && s6.grant[bank]}
+                            - {3'd0, release_now[bank][0]} - {3'd0, release_now[bank][1]};
+      end
       entry_write <= next_entry_write;
     end
   end
@@ -318,6 +436,7 @@ module tex_aligner
   always_ff @(posedge s7_clk) begin
     s7 <= s6;
     s7_table <= next_table;
+    s7_ahead_table <= next_ahead_table;
   end
 
   // read indices

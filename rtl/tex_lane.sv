@@ -3,32 +3,41 @@ module tex_lane
 #(
   parameter logic LANE = 1'b0
 ) (
-  input  logic                 clk,
-  input  logic                 reset,
-  input  logic                 scan_en,
-  input  logic                 front_advance,
-  input  logic                 pair_issue,
-  input  logic                 pair_valid,
-  input  logic                 covered,
-  input  logic [3:0]           column,
-  input  logic [3:0]           row,
-  input  logic [19:0]          coord_s,
-  input  logic [19:0]          coord_t,
-  input  texture_state_t       texture,
-  input  color_plane_t [3:0]   color_plane,
-  input  depth_plane_t         depth_plane,
-  output logic                 pair_valid_s3,
-  output logic                 request_valid_s3,
-  output logic [3:0][1:0]      texel_bank_s3,
-  output logic [3:0][7:0]      texel_word_s3,
-  output logic [3:0]           texel_half_s3,
-  output logic                 filter_valid_s8,
-  output logic [7:0]           weight_s_s8,
-  output logic [7:0]           weight_t_s8,
-  output logic                 pixel_valid_s10,
-  output logic [31:0]          color_s10,
-  output logic [23:0]          depth_s10
+  input  logic                   clk,
+  input  logic                   reset,
+  input  logic                   scan_en,
+  input  logic                   front_advance,
+  input  logic [GRANT_PAIRS-1:0] queue_load,
+  input  logic [GRANT_PAIRS-2:0] queue_from_behind,
+  input  logic                   pair_issue,
+  input  logic                   pair_valid,
+  input  logic                   covered,
+  input  logic [3:0]             column,
+  input  logic [3:0]             row,
+  input  logic [19:0]            coord_s,
+  input  logic [19:0]            coord_t,
+  input  texture_state_t         texture,
+  input  color_plane_t [3:0]     color_plane,
+  input  depth_plane_t           depth_plane,
+  output logic                   pair_valid_s3,
+  output logic                   request_valid_s3,
+  output logic [3:0][1:0]        texel_bank_s3,
+  output logic [3:0][7:0]        texel_word_s3,
+  output logic [3:0]             texel_half_s3,
+  output logic                   filter_valid_s8,
+  output logic [7:0]             weight_s_s8,
+  output logic [7:0]             weight_t_s8,
+  output logic                   pixel_valid_s10,
+  output logic [31:0]            color_s10,
+  output logic [23:0]            depth_s10
 );
+
+  typedef struct packed {
+    logic        covered;
+    logic        textured;
+    logic [15:0] weights;
+    logic [55:0] pixel;
+  } queued_t;
 
   logic [4:0]  pixel_x;
   logic [19:0] shifted_s;
@@ -76,24 +85,22 @@ module tex_lane
   logic        valid_s8;
   logic        valid_s9;
   logic        valid_s10;
-  logic        covered_s4;
   logic        covered_s5;
   logic        covered_s6;
   logic        covered_s7;
   logic        covered_s8;
   logic        covered_s9;
   logic        covered_s10;
-  logic        textured_s4;
   logic        textured_s5;
   logic        textured_s6;
   logic        textured_s7;
   logic        textured_s8;
-  logic [15:0] weights_s4;
   logic [15:0] weights_s5;
   logic [15:0] weights_s6;
   logic [15:0] weights_s7;
   logic [15:0] weights_s8;
-  logic [55:0] pixel_s4;
+  queued_t     arriving;
+  queued_t     queued [GRANT_PAIRS];
   logic [55:0] pixel_s5;
   logic [55:0] pixel_s6;
   logic [55:0] pixel_s7;
@@ -103,7 +110,6 @@ module tex_lane
 
   logic s2_clk;
   logic s3_clk;
-  logic s4_clk;
   logic s5_clk;
   logic s6_clk;
   logic s7_clk;
@@ -244,19 +250,31 @@ module tex_lane
   assign pair_valid_s3 = valid_s3;
   assign request_valid_s3 = valid_s3 && textured_s3;
 
-  // held with the grant stage
-  tex_clock_gate u_s4_gate (
-    .clk(clk),
-    .enable(front_advance && valid_s3),
-    .scan_en(scan_en),
-    .gated_clk(s4_clk)
-  );
+  // pairs of the grant stage, the head at place 0
+  assign arriving = '{covered: covered_s3, textured: textured_s3, weights: {weight_t_s3, weight_s_s3}, pixel: {depth_s3, color_s3}};
 
-  always_ff @(posedge s4_clk) begin
-    covered_s4 <= covered_s3;
-    textured_s4 <= textured_s3;
-    weights_s4 <= {weight_t_s3, weight_s_s3};
-    pixel_s4 <= {depth_s3, color_s3};
+  for (genvar position = 0; position < GRANT_PAIRS; position++) begin : g_queue
+    logic    queue_clk;
+    queued_t stored;
+
+    tex_clock_gate u_gate (
+      .clk(clk),
+      .enable(queue_load[position]),
+      .scan_en(scan_en),
+      .gated_clk(queue_clk)
+    );
+
+    if (position == GRANT_PAIRS - 1) begin : g_last
+      always_ff @(posedge queue_clk) begin
+        stored <= arriving;
+      end
+    end else begin : g_inner
+      always_ff @(posedge queue_clk) begin
+        stored <= queue_from_behind[position] ? queued[position + 1] : arriving;
+      end
+    end
+
+    assign queued[position] = stored;
   end
 
   tex_clock_gate u_s5_gate (
@@ -267,10 +285,10 @@ module tex_lane
   );
 
   always_ff @(posedge s5_clk) begin
-    covered_s5 <= covered_s4;
-    textured_s5 <= textured_s4;
-    weights_s5 <= weights_s4;
-    pixel_s5 <= pixel_s4;
+    covered_s5 <= queued[0].covered;
+    textured_s5 <= queued[0].textured;
+    weights_s5 <= queued[0].weights;
+    pixel_s5 <= queued[0].pixel;
   end
 
   // cycles 6 to 10

@@ -36,6 +36,9 @@ package tex_pkg;
   localparam int GROUP_BITS = 3;
   localparam int ENTRY_BITS = GROUP_BITS + 2;
 
+  // pairs held in the grant stage, the head pair and those that read ahead behind it
+  localparam int GRANT_PAIRS = 3;
+
   typedef struct packed {
     logic [7:0] base;
     logic [2:0] log2_width;

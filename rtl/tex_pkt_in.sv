@@ -1,41 +1,44 @@
 module tex_pkt_in
   import tex_pkg::*;
 (
-  input  logic               clk,
-  input  logic               reset,
-  input  logic               ready_reset,
-  input  logic               scan_en,
-  input  logic               pkt_valid,
-  output logic               pkt_ready,
-  input  logic [127:0]       pkt_data,
-  input  logic               front_advance,
-  input  logic               pair_issue,
-  output logic               pair_valid,
-  output logic [3:0]         pair_column,
-  output logic [3:0]         pair_row,
-  output logic [1:0]         pair_covered,
-  output logic [1:0][19:0]   coord_s,
-  output logic [1:0][19:0]   coord_t,
-  output texture_state_t     texture,
-  output color_plane_t [3:0] color_plane,
-  output depth_plane_t       depth_plane,
-  output logic [6:0]         tile_word_s10,
-  output logic               tile_half_s10,
-  output post_state_t        post_state_s10,
-  input  logic [1:0]         post_busy,
-  output logic               fill_start,
-  output logic               tile_start,
-  output logic [7:0]         command_tag,
-  output logic [1:0]         tile_op,
-  output logic [31:0]        tile_address,
-  output logic [31:0]        clear_color,
-  output logic [31:0]        clear_depth,
-  output logic [9:0]         fill_count,
-  output logic [9:0]         fill_address,
-  input  logic               status_ready,
-  input  logic               command_done,
-  output logic               malformed_push,
-  output logic [31:0]        malformed_word
+  input  logic                   clk,
+  input  logic                   reset,
+  input  logic                   ready_reset,
+  input  logic                   scan_en,
+  input  logic                   pkt_valid,
+  output logic                   pkt_ready,
+  input  logic [127:0]           pkt_data,
+  input  logic                   front_advance,
+  input  logic [GRANT_PAIRS-1:0] queue_load,
+  input  logic [GRANT_PAIRS-2:0] queue_from_behind,
+  input  logic                   pair_issue,
+  input  logic                   grant_busy,
+  output logic                   pair_valid,
+  output logic [3:0]             pair_column,
+  output logic [3:0]             pair_row,
+  output logic [1:0]             pair_covered,
+  output logic [1:0][19:0]       coord_s,
+  output logic [1:0][19:0]       coord_t,
+  output texture_state_t         texture,
+  output color_plane_t [3:0]     color_plane,
+  output depth_plane_t           depth_plane,
+  output logic [6:0]             tile_word_s10,
+  output logic                   tile_half_s10,
+  output post_state_t            post_state_s10,
+  input  logic [1:0]             post_busy,
+  output logic                   fill_start,
+  output logic                   tile_start,
+  output logic [7:0]             command_tag,
+  output logic [1:0]             tile_op,
+  output logic [31:0]            tile_address,
+  output logic [31:0]            clear_color,
+  output logic [31:0]            clear_depth,
+  output logic [9:0]             fill_count,
+  output logic [9:0]             fill_address,
+  input  logic                   status_ready,
+  input  logic                   command_done,
+  output logic                   malformed_push,
+  output logic [31:0]            malformed_word
 );
 
   // packet bits 127:114 and 95:0
@@ -88,8 +91,9 @@ module tex_pkt_in
 
   post_state_t post_state;
   pair_info_t  info [2:10];
-  logic [10:2] valid_chain;
-  logic [10:2] load_chain;
+  logic [3:2]  valid_front;
+  logic [10:5] valid_chain;
+  pair_info_t  queued [GRANT_PAIRS];
 
   // port registers
   always_ff @(posedge clk) begin
@@ -115,7 +119,7 @@ module tex_pkt_in
   assign s1_malformed = s1_valid && is_command(s1_packet.kind) && !s1_fill && !s1_tile;
 
   // commands wait in stage 1 until the pipeline is empty and their status word is queued
-  assign pipe_busy = |valid_chain || |post_busy;
+  assign pipe_busy = |valid_front || grant_busy || |valid_chain || |post_busy;
   assign fill_start = s1_fill && !command_started && !pipe_busy;
   assign tile_start = s1_tile && !command_started && !pipe_busy;
   assign malformed_push = s1_malformed && status_ready;
@@ -241,47 +245,77 @@ module tex_pkt_in
   assign malformed_word = {STATUS_MALFORMED, s1_packet.kind, s1_packet.head[9:2], 16'd0};
 
   // pair position and post state
-  assign load_chain[2] = front_advance && s1_pair;
-  assign load_chain[3] = front_advance && valid_chain[2];
-  assign load_chain[4] = front_advance && valid_chain[3];
-  assign load_chain[5] = pair_issue;
-  for (genvar stage = 6; stage <= 10; stage++) begin : g_load
-    assign load_chain[stage] = valid_chain[stage - 1];
-  end
-
   always_ff @(posedge clk) begin
     if (reset) begin
+      valid_front <= '0;
       valid_chain <= '0;
     end else begin
       if (front_advance) begin
-        valid_chain[4:2] <= {valid_chain[3:2], s1_pair};
+        valid_front <= {valid_front[2], s1_pair};
       end
       valid_chain[10:5] <= {valid_chain[9:5], pair_issue};
     end
   end
 
   for (genvar stage = 2; stage <= 10; stage++) begin : g_chain
-    logic       stage_clk;
-    pair_info_t stored;
+    if (stage == 4) begin : g_grant
+      for (genvar position = 0; position < GRANT_PAIRS; position++) begin : g_queue
+        logic       queue_clk;
+        pair_info_t stored;
 
-    tex_clock_gate u_gate (
-      .clk(clk),
-      .enable(load_chain[stage]),
-      .scan_en(scan_en),
-      .gated_clk(stage_clk)
-    );
+        tex_clock_gate u_gate (
+          .clk(clk),
+          .enable(queue_load[position]),
+          .scan_en(scan_en),
+          .gated_clk(queue_clk)
+        );
 
-    if (stage == 2) begin : g_first
-      always_ff @(posedge stage_clk) begin
-        stored <= {pair_column, pair_row, post_state};
+        if (position == GRANT_PAIRS - 1) begin : g_last
+          always_ff @(posedge queue_clk) begin
+            stored <= info[3];
+          end
+        end else begin : g_inner
+          always_ff @(posedge queue_clk) begin
+            stored <= queue_from_behind[position] ? queued[position + 1] : info[3];
+          end
+        end
+
+        assign queued[position] = stored;
       end
-    end else begin : g_next
-      always_ff @(posedge stage_clk) begin
-        stored <= info[stage - 1];
+
+      assign info[stage] = queued[0];
+    end else begin : g_stage
+      logic       stage_load;
+      logic       stage_clk;
+      pair_info_t stored;
+
+      if (stage == 2) begin : g_first
+        assign stage_load = front_advance && s1_pair;
+        always_ff @(posedge stage_clk) begin
+          stored <= {pair_column, pair_row, post_state};
+        end
+      end else begin : g_next
+        if (stage == 3) begin : g_front
+          assign stage_load = front_advance && valid_front[2];
+        end else if (stage == 5) begin : g_issue
+          assign stage_load = pair_issue;
+        end else begin : g_back
+          assign stage_load = valid_chain[stage - 1];
+        end
+        always_ff @(posedge stage_clk) begin
+          stored <= info[stage - 1];
+        end
       end
+
+      tex_clock_gate u_gate (
+        .clk(clk),
+        .enable(stage_load),
+        .scan_en(scan_en),
+        .gated_clk(stage_clk)
+      );
+
+      assign info[stage] = stored;
     end
-
-    assign info[stage] = stored;
   end
 
   assign tile_word_s10 = {info[10].row, info[10].column[3:1]};

@@ -6,15 +6,21 @@ module tex_reset_sync (
   output logic ready_reset
 );
 
-  logic [2:0] stage_n;
+  logic [1:0] sync_n;
+  logic       logic_n;
 
+  // two-flop synchronizer
   always_ff @(posedge clk) begin
-    stage_n <= {stage_n[1:0], rst_n};
+    sync_n <= {sync_n[0], rst_n};
   end
 
-  // ready flops are cleared from the second stage on, a cycle before the logic enters reset,
-  // and load again only once the third stage releases it
-  assign reset = test_mode ? !rst_n : !stage_n[2];
-  assign ready_reset = test_mode ? !rst_n : !(stage_n[1] && stage_n[2]);
+  // the logic follows the synchronizer a cycle later, so that the ready flops fall a cycle
+  // before the logic enters reset and load again only after it has left
+  always_ff @(posedge clk) begin
+    logic_n <= sync_n[1];
+  end
+
+  assign reset = test_mode ? !rst_n : !logic_n;
+  assign ready_reset = test_mode ? !rst_n : !(sync_n[1] && logic_n);
 
 endmodule

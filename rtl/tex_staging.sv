@@ -1,7 +1,7 @@
 module tex_staging
   import tex_pkg::*;
 #(
-  parameter int STAGING_DEPTH = 16
+  parameter int STAGING_DEPTH = 24
 ) (
   input  logic                            clk,
   input  logic                            scan_en,

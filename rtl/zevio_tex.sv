@@ -1,7 +1,7 @@
 module zevio_tex
   import tex_pkg::*;
 #(
-  parameter int STAGING_DEPTH = 16
+  parameter int STAGING_DEPTH = 24
 ) (
   input  logic         gpu_clk,
   input  logic         rst_n,
@@ -29,20 +29,23 @@ module zevio_tex
   logic reset;
   logic ready_reset;
 
-  logic               front_advance;
-  logic               pair_issue;
-  logic               pair_valid;
-  logic [3:0]         pair_column;
-  logic [3:0]         pair_row;
-  logic [1:0]         pair_covered;
-  logic [1:0][19:0]   coord_s;
-  logic [1:0][19:0]   coord_t;
-  texture_state_t     texture;
-  color_plane_t [3:0] color_plane;
-  depth_plane_t       depth_plane;
-  logic [6:0]         tile_word_s10;
-  logic               tile_half_s10;
-  post_state_t        post_state_s10;
+  logic                   front_advance;
+  logic [GRANT_PAIRS-1:0] queue_load;
+  logic [GRANT_PAIRS-2:0] queue_from_behind;
+  logic                   pair_issue;
+  logic                   grant_busy;
+  logic                   pair_valid;
+  logic [3:0]             pair_column;
+  logic [3:0]             pair_row;
+  logic [1:0]             pair_covered;
+  logic [1:0][19:0]       coord_s;
+  logic [1:0][19:0]       coord_t;
+  texture_state_t         texture;
+  color_plane_t [3:0]     color_plane;
+  depth_plane_t           depth_plane;
+  logic [6:0]             tile_word_s10;
+  logic                   tile_half_s10;
+  post_state_t            post_state_s10;
 
   logic [1:0]           pair_valid_s3;
   logic [1:0]           request_valid_s3;
@@ -124,7 +127,10 @@ module zevio_tex
     .pkt_ready(pkt_ready),
     .pkt_data(pkt_data),
     .front_advance(front_advance),
+    .queue_load(queue_load),
+    .queue_from_behind(queue_from_behind),
     .pair_issue(pair_issue),
+    .grant_busy(grant_busy),
     .pair_valid(pair_valid),
     .pair_column(pair_column),
     .pair_row(pair_row),
@@ -161,6 +167,8 @@ module zevio_tex
     .reset(reset),
     .scan_en(scan_en),
     .front_advance(front_advance),
+    .queue_load(queue_load),
+    .queue_from_behind(queue_from_behind),
     .pair_issue(pair_issue),
     .pair_valid(pair_valid),
     .covered(pair_covered[0]),
@@ -191,6 +199,8 @@ module zevio_tex
     .reset(reset),
     .scan_en(scan_en),
     .front_advance(front_advance),
+    .queue_load(queue_load),
+    .queue_from_behind(queue_from_behind),
     .pair_issue(pair_issue),
     .pair_valid(pair_valid),
     .covered(pair_covered[1]),
@@ -226,7 +236,10 @@ module zevio_tex
     .texel_word(texel_word_s3),
     .texel_half(texel_half_s3),
     .front_advance(front_advance),
+    .queue_load(queue_load),
+    .queue_from_behind(queue_from_behind),
     .pair_issue(pair_issue),
+    .grant_busy(grant_busy),
     .bank_read(bank_read),
     .bank_address(bank_read_address),
     .entry_write(entry_write),

@@ -32,8 +32,8 @@ reason = "scan flops and chains are put in by the layout flow after the floorpla
 scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
-stages = 3
-reason = "the reset pin is asynchronous and is sampled by the three-stage synchronizer"
+stages = 2
+reason = "the reset pin is asynchronous and is sampled by a two-flop synchronizer, which a third register follows"
 
 [[crossing]]
 scheme = "other"
