@@ -118,6 +118,41 @@ architecture get a row here too.
        makes the 3% IR check harder. The plan's power section says so.
      - IR figure of the sign-off run
 
+Later changes
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12
+     - With run-ahead, accepted pairs wait in the grant stage behind a head
+       pair with conflicts instead of at the port. On a stream that asks two
+       banks twice in every pair, a pair is written 25 cycles after it was
+       accepted, and 24 cycles after it less the cycles in which the stream
+       was held, so the shader core's scoreboard can't tell the delay from
+       ``pkt_ready``.
+     - minor
+     - No change. The limit of 22 cycles holds for conflict-free streams,
+       which stay at 15. The integration notes give the figure with
+       conflicts, for the scoreboard's sizing.
+     - latency bench, ``FIGURE latency_conflict_cycles``
+   * - R13
+     - The crossing check requires every stage of a synchronizer but the last
+       to feed only the next flop. The second stage of the three-stage reset
+       synchronizer also cleared the ready registers.
+     - minor
+     - Two-flop synchronizer followed by a plain register. The second flop
+       clears the ready registers and the third register resets the logic,
+       so the timing at the ports is unchanged.
+     - bench runs ``test=reset_traffic`` and ``test=reset_l2``, and the
+       crossings check of sign-off
+
 Left unchecked by the review: the exit from scan mode while reset is held,
 clock gates against the synchronous reset, the timing of the cycle-14 blend
 with forwarding (estimated at about 0.8 ns at SS), and the SLVT share.

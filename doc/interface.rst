@@ -526,7 +526,8 @@ Reset
 -----
 
 There is one clock domain, so a reset is always of the whole block. ``rst_n``
-is sampled at every rising edge of ``gpu_clk`` by a three-stage synchronizer.
+is sampled at every rising edge of ``gpu_clk`` by a two-flop synchronizer,
+which one more register follows.
 Counting the edges at which ``rst_n`` is sampled low as 1, 2, 3 and so on:
 
 * a transfer at edge 1, 2 or 3 may take place and is then lost,

@@ -204,6 +204,26 @@ State packets and tile commands travel down the pipeline in order, each in
 one slot. A unit updates its own copy of the state fields it uses when the
 state packet passes its stage.
 
+Aligner and scheduler
+---------------------
+
+The aligner compares the eight word addresses of a pair with each other and
+with every word that the previous pair read, and masks the duplicates. The
+history is empty after a cycle in which the compare stage held no pair, so
+also after a fill and after reset, and a match therefore always names an entry
+that is still held.
+
+The grant stage holds the head pair and up to two pairs behind it
+(``GRANT_PAIRS`` in the package). The head pair is granted every bank that it
+asks for, one word per bank and cycle. A bank that the head leaves idle goes
+to the oldest pair behind it that asks for that bank, as far as free staging
+entries allow, and the entry is recorded for that pair until it becomes the
+head. Pairs leave the grant stage one a cycle and in order, so the filters and
+post units see a fixed latency. A pair that asks one bank for ``n`` different
+words holds the stream for at most ``n - 1`` cycles, and less when the pairs
+behind it fill its idle banks. Each bank keeps a count of its busy entries, so
+that no adder tree stands in front of the grant.
+
 Staging file sizing
 -------------------
 
@@ -218,10 +238,84 @@ four shared with the pair before it), so at most
 
    4 (cycle 7) + 4 (cycle 8) + 8 (cycle 9) = 16 entries
 
-are live at once. ``STAGING_DEPTH`` is therefore at least 16. Within the
-range of 16 to 24 it is set to the value that brings the block nearest its
-planned 51,000 cells. The staging read runs from a registered index to a
+are live at once, at most four of them in any one bank. Entry ``e`` is written
+only by bank ``e mod 4``, so no entry needs a write mux, and
+``STAGING_DEPTH`` is a multiple of four and at least 16. Above 16, the extra
+entries let the scheduler run further ahead under conflicts:
+
+.. list-table:: Cycles lost under conflicts, 720 back-to-back pairs a shape over three seeds
+   :header-rows: 1
+
+   * - Stream
+     - Depth 16
+     - Depth 20
+     - Depth 24
+   * - one bank asked twice, plain scheduler
+     - 666
+     - 666
+     - 666
+   * - one bank asked twice, with run-ahead
+     - 313
+     - 184
+     - 140
+   * - mixed conflict shapes, plain scheduler
+     - 445
+     - 445
+     - 445
+   * - mixed conflict shapes, with run-ahead
+     - 289
+     - 214
+     - 196
+   * - every bank asked twice, with run-ahead
+     - 538
+     - 538
+     - 538
+
+With every bank asked twice no bank is idle, and run-ahead can't help.
+``STAGING_DEPTH`` is set to 24, the value in 16 to 24 that brings the block
+nearest its planned size. The staging read runs from a registered index to a
 filter input register in one cycle, and forms the path group ``staging``.
+
+Size against the plan
+---------------------
+
+.. list-table:: Synthesized cells by unit, against the plan's estimates
+   :header-rows: 1
+
+   * - Unit
+     - Depth 16, plain scheduler
+     - Plan
+   * - staging file
+     - 6,626
+     - 8,000
+   * - filters
+     - 5,116
+     - 12,000
+   * - post units
+     - 6,565
+     - 13,000
+   * - lanes
+     - 6,247
+     - 8,500
+   * - aligner and banks
+     - 2,665
+     - 4,500
+   * - packet input, tile, fill and status
+     - 4,154
+     - 5,000
+   * - tile memory wrappers
+     - 1,349
+     -
+   * - total
+     - 32,760
+     - 51,000
+
+The block is about a third below its planned 51,000 cells. The filters and
+post units come to half their estimates, because every lerp is built as
+``a * 256 + (b - a) * w + 128``, one 9x8 multiply, where the estimate assumed
+two 8x8 multiplies. With run-ahead and 24 entries, synthesis gives 37,200
+cells and placement adds scan, repair and tap cells. No function was added or
+removed to move the count.
 
 Clocking
 --------
@@ -257,10 +351,10 @@ of their own output registers through one logic level.
 Reset
 -----
 
-``rst_n`` is sampled by the three-stage synchronizer ``tex_reset_sync``. Every
-other register has a synchronous reset or none, because ASAP7 scan flops have
-no asynchronous reset. The second stage clears the ready registers and the
-third resets the logic, so ready falls one cycle before the logic enters reset
+``rst_n`` is sampled by ``tex_reset_sync``, a two-flop synchronizer followed
+by a third register. Every other register has a synchronous reset or none, because ASAP7 scan flops have
+no asynchronous reset. The second flop clears the ready registers and the
+third register resets the logic, so ready falls one cycle before the logic enters reset
 and rises one cycle after it leaves. In test mode the synchronizer is
 bypassed. The L2 ends of the fill, tile load and flush streams must be reset
 with ``rst_n``, and the shader core must send the primitive state again after a

@@ -84,28 +84,54 @@ module latency_tb;
     return packet;
   endfunction
 
+  function automatic logic [127:0] conflict_pair(input int index);
+    logic [127:0] packet;
+    packet = pair(index, 0);
+    packet[59:40] = 20'((4 * index + 16) * 1024 + 512);
+    return packet;
+  endfunction
+
   // accept and write times, sampled at the falling edge ahead of the
   // rising edge that transfers, to stay clear of races with the design
   longint cycle = 0;
   longint accepted[2][$];
+  longint held_at_accept[2][$];
+  longint held = 0;
+  longint worst_unheld = 0;
   longint worst = 0;
+  longint worst_conflict = 0;
+  bit conflicts = 1'b0;
   int written = 0;
   int limit = 22;
 
+  function automatic void note(input longint latency, input longint held_since);
+    if (latency - held_since > worst_unheld) worst_unheld = latency - held_since;
+    if (conflicts) begin
+      if (latency > worst_conflict) worst_conflict = latency;
+    end else if (latency > worst) begin
+      worst = latency;
+    end
+  endfunction
+
   always @(negedge gpu_clk) begin
     cycle++;
+    if (!pkt_ready) held++;
     if (pkt_valid && pkt_ready && pkt_data[127:124] == 4'd1) begin
       accepted[0].push_back(cycle);
       accepted[1].push_back(cycle);
+      held_at_accept[0].push_back(held);
+      held_at_accept[1].push_back(held);
     end
     if (dut.u_color0.u_ram.wen_in && accepted[0].size() > 0) begin
-      if (cycle - accepted[0][0] > worst) worst = cycle - accepted[0][0];
+      note(cycle - accepted[0][0], held - held_at_accept[0][0]);
       void'(accepted[0].pop_front());
+      void'(held_at_accept[0].pop_front());
       written++;
     end
     if (dut.u_color1.u_ram.wen_in && accepted[1].size() > 0) begin
-      if (cycle - accepted[1][0] > worst) worst = cycle - accepted[1][0];
+      note(cycle - accepted[1][0], held - held_at_accept[1][0]);
       void'(accepted[1].pop_front());
+      void'(held_at_accept[1].pop_front());
       written++;
     end
   end
@@ -154,9 +180,19 @@ module latency_tb;
     end
     idle(60);
 
+    // the odd pixel 16 texels on asks the same banks for other words, so
+    // every pair holds the stream; the latency here is only recorded
+    conflicts = 1'b1;
+    for (int index = 0; index < 64; index++) begin
+      send(conflict_pair(index));
+    end
+    idle(60);
+
     $display("FIGURE latency_cycles %0d", worst);
-    $display("pixels written %0d of %0d", written, 2 * (PAIRS + 17));
-    if (written != 2 * (PAIRS + 17)) begin
+    $display("FIGURE latency_conflict_cycles %0d", worst_conflict);
+    $display("FIGURE latency_less_held_cycles %0d", worst_unheld);
+    $display("pixels written %0d of %0d", written, 2 * (PAIRS + 17 + 64));
+    if (written != 2 * (PAIRS + 17 + 64)) begin
       $display("LATENCY FAIL: pixels missing");
       $fatal(1);
     end
