@@ -53,7 +53,8 @@
       "+test=reset_l2",
       "+test=pixels",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",

@@ -79,6 +79,7 @@ package tex_bench_pkg;
     bit accepted;
     bit headed;
     bit complete;
+    longint accepted_cycle;
 
     function new(item_kind_e item_kind);
       kind = item_kind;

@@ -1,6 +1,7 @@
 module tex_port_checker (
   input logic gpu_clk,
   input logic rst_n,
+  input logic test_mode,
   input logic [7:0] scan_out,
   input logic pkt_valid,
   input logic pkt_ready,
@@ -23,7 +24,9 @@ module tex_port_checker (
   // reset window, counted in rising edges
   int low_run = 0;
   int high_run = 0;
+  int reset_edge = 4;
   bit reset_seen = 0;
+  bit reset_last = 0;
 
   // output streams
   bit sts_hold = 0;
@@ -53,6 +56,7 @@ module tex_port_checker (
     bit in_window;
     bit protocol;
 
+    reset_edge = test_mode === 1'b1 ? 1 : 4;
     if (rst_n === 1'b0) begin
       low_run++;
       high_run = 0;
@@ -61,22 +65,32 @@ module tex_port_checker (
         high_run++;
       low_run = 0;
     end
-    if (low_run == 4)
+    if (low_run == reset_edge) begin
       reset_seen = 1;
+      reset_last = 1;
+    end
+    if (low_run > 0 && low_run < reset_edge)
+      reset_last = 0;
 
-    // readies may stay high for three edges after rst_n falls and valids for
-    // four, the time the reset takes through the synchronizer to the logic
-    in_window = low_run >= 4 || (reset_seen && high_run >= 1 && high_run <= 2);
-    protocol = reset_seen && low_run == 0 && high_run > 2;
+    // the synchronizer delays the reset by three edges, and the readies fall one
+    // edge before the logic enters reset and rise one edge after it leaves, while
+    // in test mode both follow rst_n at once
+    if (test_mode === 1'b1)
+      in_window = low_run >= 2 || (reset_seen && high_run == 1);
+    else
+      in_window = low_run >= 4 || (reset_seen && high_run >= 1 && high_run <= 4);
+    protocol = reset_seen && low_run == 0 && high_run > (test_mode === 1'b1 ? 1 : 2);
 
     if (in_window) begin
       if (pkt_ready !== 1'b0 || fill_ready !== 1'b0 || tld_ready !== 1'b0)
         bench_fail($sformatf("ready output not low in reset: pkt %b fill %b tld %b", pkt_ready, fill_ready, tld_ready));
-      if (low_run != 4 && (sts_valid !== 1'b0 || tfl_valid !== 1'b0))
+      if (low_run != reset_edge && (sts_valid !== 1'b0 || tfl_valid !== 1'b0))
         bench_fail($sformatf("valid output not low in reset: sts %b tfl %b", sts_valid, tfl_valid));
     end
+    if (reset_last && high_run == reset_edge + 1 && pkt_ready !== 1'b1)
+      bench_fail($sformatf("pkt_ready not high at edge %0d after rst_n rose", high_run));
 
-    if (reset_seen && !in_window) begin
+    if (reset_seen && !in_window && low_run != reset_edge) begin
       if ($isunknown({pkt_ready, sts_valid, fill_ready, tld_ready, tfl_valid}))
         bench_fail($sformatf("control output unknown: pkt_ready %b sts_valid %b fill_ready %b tld_ready %b tfl_valid %b", pkt_ready, sts_valid, fill_ready, tld_ready, tfl_valid));
     end
@@ -85,7 +99,7 @@ module tex_port_checker (
       bench_fail($sformatf("scan_out %h in functional mode", scan_out));
 
     // logic reset: all in flight is lost
-    if (low_run == 4) begin
+    if (low_run == reset_edge) begin
       command_active = 0;
       fill_left = 0;
       load_left = 0;
@@ -138,7 +152,7 @@ module tex_port_checker (
 
     // transfers at this edge
     ready_low_next = 0;
-    if (reset_seen && low_run < 4) begin
+    if (reset_seen && low_run < reset_edge) begin
       if (command_active && !(sts_ready === 1'b1 && tfl_ready === 1'b1))
         ready_held = 0;
 

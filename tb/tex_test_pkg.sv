@@ -5,6 +5,8 @@ package tex_test_pkg;
 
   class bench_tests extends stream_builder;
 
+    bit test_mode = 0;
+
     function new(int seed);
       super.new(seed);
     endfunction
@@ -20,6 +22,7 @@ package tex_test_pkg;
         "reset_l2": build_reset_l2();
         "pixels": build_pixels();
         "random": build_random();
+        "test_mode": build_test_mode();
         default: return 0;
       endcase
       add_end();
@@ -152,6 +155,21 @@ package tex_test_pkg;
       add_indexed_pair(s, row, s + 8, row);
     endfunction
 
+    // full footprints anywhere in a large texture keep the staging file near
+    // its limit, and each batch is flushed before its pixels are written again
+    function void add_staging_pressure(int batches);
+      void'(add_packet(texture_packet(rng.below(256), 7, 7, 0, 1, 0)));
+      void'(add_packet(fog_packet(rng.next(), 0, 0)));
+      add_depth(0, 1);
+      for (int batch = 0; batch < batches; batch++) begin
+        add_marker(ITEM_LOSS_BEGIN);
+        for (int k = 0; k < 64; k++)
+          add_indexed_pair(rng.below(128), rng.below(128), rng.below(128), rng.below(128));
+        add_marker(ITEM_LOSS_END);
+        add_checked_flush();
+      end
+    endfunction
+
     function void build_conflicts();
       add_pressure(100, 100, 100, 0);
       add_setup();
@@ -194,6 +212,8 @@ package tex_test_pkg;
         add_marker(ITEM_LOSS_END);
         add_idle(30);
       end
+
+      add_staging_pressure(4);
       $display("conflict shapes: %0d %0d %0d %0d %0d pairs with 0 to 4 banks asked twice", shape_count[0], shape_count[1], shape_count[2], shape_count[3], shape_count[4]);
     endfunction
 
@@ -378,6 +398,21 @@ package tex_test_pkg;
       add_random_state();
     endfunction
 
+    // the last packet before the reset sets a far depth plane and nothing follows
+    // it until the reset is over, so the fog after it must see the plane of reset
+    function void add_reset_behind_state(int cycles);
+      int z0 = rng.range(8388608, 16777215);
+      bit [31:0] fog_color = rng.next() | 32'h0080_8080;
+      void'(add_packet(depth_packet(z0, 0, 0, rng.below(8), 1)));
+      add_idle(8);
+      add_reset(cycles);
+      add_idle(cycles + 8);
+      void'(add_packet(fog_packet(fog_color, 1, 0)));
+      for (int k = 0; k < 8; k++)
+        add_wild_pair(1, 1);
+      add_random_state();
+    endfunction
+
     function void build_reset_traffic();
       add_pressure(100, 100, 100, 1);
       add_setup();
@@ -406,6 +441,9 @@ package tex_test_pkg;
         add_random_primitive(30, 0, 0);
         add_checked_flush();
       end
+
+      add_reset_behind_state(rng.range(5, 12));
+      add_random_primitive(20, 0, 0);
     endfunction
 
     function void build_reset_l2();
@@ -504,6 +542,55 @@ package tex_test_pkg;
         void'(add_packet(fog_packet(rng.next(), 1, 1)));
         add_random_primitive(40, 0, 0);
       end
+    endfunction
+
+    // with the synchronizer bypassed, the first edge that samples rst_n low resets the logic
+    function void build_test_mode();
+      int start;
+      test_mode = 1;
+      add_pressure(100, 100, 100, 1);
+      add_setup();
+      add_random_state();
+      add_random_primitive(40, 0, 0);
+      add_checked_flush();
+
+      // resets of one to three cycles in pair traffic
+      for (int cycles = 1; cycles <= 3; cycles++) begin
+        add_random_state();
+        add_random_primitive(rng.range(20, 50), 0, 0);
+        add_reset(cycles);
+        add_after_reset(cycles == 2 ? 8 : 0);
+        add_random_primitive(20, 0, 0);
+        add_checked_flush();
+      end
+
+      // mid-fill, mid-load and mid-flush
+      start = rng.below(1024);
+      void'(add_fill(start, 100, rng.range(1, 99)));
+      add_after_reset();
+      void'(add_fill(start, 100));
+      add_checked_flush();
+      void'(add_load(rng.range(0, 511)));
+      add_after_reset();
+      add_checked_flush();
+      add_clear();
+      void'(add_flush(rng.range(1, 511)));
+      add_after_reset();
+      add_checked_flush();
+
+      add_reset_behind_state(rng.range(1, 3));
+      add_random_primitive(30, 0, 0);
+      add_checked_flush();
+
+      // every command after the resets
+      add_clear();
+      add_malformed();
+      add_malformed_tile();
+      void'(add_fill(rng.below(1024), 16));
+      add_random_state();
+      add_random_primitive(40, 0, 0);
+      void'(add_load());
+      add_random_primitive(40, 0, 0);
     endfunction
 
     function void build_random();

@@ -64,6 +64,7 @@ module zevio_tex_tb;
   tex_port_checker port_checker (
     .gpu_clk(gpu_clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .scan_out(scan_out),
     .pkt_valid(pkt_valid),
     .pkt_ready(pkt_ready),
@@ -115,6 +116,7 @@ module zevio_tex_tb;
   // reset
   int reset_request = 0;
   int reset_left = 8;
+  int reset_edge = 4;
   int low_run = 0;
   int high_run = 0;
   int resets = 0;
@@ -157,6 +159,9 @@ module zevio_tex_tb;
     tests = new(seed);
     if (tests.build(test_name)) begin
       items = tests.items;
+      test_mode = tests.test_mode;
+      if (test_mode)
+        reset_edge = 1;
       $display("test %s seed %0d: %0d items, clock %0.3f ns", test_name, seed, items.size(), period_ns);
       forever #(period_ns / 2.0) gpu_clk = ~gpu_clk;
     end
@@ -260,6 +265,10 @@ module zevio_tex_tb;
     end
   endtask
 
+  function automatic int reset_cycles();
+    return test_mode ? pressure_rng.range(1, 3) : pressure_rng.range(5, 12);
+  endfunction
+
   // the L2 end is reset with rst_n
   task automatic drive_l2();
     if (!rst_n) begin
@@ -333,6 +342,7 @@ module zevio_tex_tb;
     model.apply(packet, item.payload);
     if (holds_stream(packet)) begin
       item.accepted = 1;
+      item.accepted_cycle = cycle;
       status_commands.push_back(item);
       if (packet_type(packet) == TYPE_TILE && (int'(packet[115:114]) == OP_LOAD || int'(packet[115:114]) == OP_FLUSH))
         tfl_commands.push_back(item);
@@ -348,8 +358,15 @@ module zevio_tex_tb;
       bench_fail($sformatf("status word %h, expected %h", sts_data, model.status_out[0]));
     if (sts_ready === 1'b1 && model.status_out.size() > 0) begin
       void'(model.status_out.pop_front());
-      if (status_commands.size() > 0)
-        void'(status_commands.pop_front());
+      if (status_commands.size() > 0) begin
+        bench_item done = status_commands.pop_front();
+        // a tile command starts only after every pair before it has written the tile
+        if (packet_type(done.packet) == TYPE_TILE && int'(done.packet[115:114]) != OP_MALFORMED)
+          while (recent_cycles.size() > 0 && recent_cycles[0] < done.accepted_cycle) begin
+            void'(recent_cycles.pop_front());
+            void'(recent_pairs.pop_front());
+          end
+      end
       excuse_until = cycle + STATUS_SLACK;
       status_words++;
       last_progress = cycle;
@@ -395,9 +412,9 @@ module zevio_tex_tb;
       if (load) begin
         item.headed = 1;
         if (item.reset_after == 0)
-          reset_request = pressure_rng.range(5, 12);
+          reset_request = reset_cycles();
       end else if (item.reset_after > 0 && tfl_position - 1 == item.reset_after)
-        reset_request = pressure_rng.range(5, 12);
+        reset_request = reset_cycles();
       if (load || tfl_position == TILE_WORDS + 1) begin
         void'(tfl_commands.pop_front());
         tfl_position = 0;
@@ -416,7 +433,7 @@ module zevio_tex_tb;
     fill_taken = 1;
     last_progress = cycle;
     if (item.reset_after > 0 && fill_position == item.reset_after)
-      reset_request = pressure_rng.range(5, 12);
+      reset_request = reset_cycles();
     if (fill_position == item.payload.size()) begin
       void'(fill_bursts.pop_front());
       fill_position = 0;
@@ -434,7 +451,7 @@ module zevio_tex_tb;
     load_taken = 1;
     last_progress = cycle;
     if (item.reset_after > 0 && load_position == item.reset_after)
-      reset_request = pressure_rng.range(5, 12);
+      reset_request = reset_cycles();
     if (load_position == TILE_WORDS) begin
       void'(load_bursts.pop_front());
       load_position = 0;
@@ -545,7 +562,7 @@ module zevio_tex_tb;
         take_load_word();
     end
 
-    if (low_run == 4) begin
+    if (low_run == reset_edge) begin
       reset_model();
       reset_done = 1;
     end
