@@ -17,6 +17,8 @@ module tex_status (
   logic        push_valid;
   logic [31:0] push_word;
   logic        spare_valid;
+  logic [31:16] spare_high;
+  logic [10:0] spare_low;
   logic [31:0] spare_data;
   logic        free_valid;
   logic [31:0] free_data;
@@ -30,6 +32,9 @@ module tex_status (
   assign push_word = (malformed_push ? malformed_word : 32'd0) | (fill_push ? fill_word : 32'd0) | (tile_push ? tile_word : 32'd0);
   assign push_ready = !spare_valid;
   assign command_done = fill_push || tile_push;
+
+  // a count never exceeds 1,024, so bits 15:11 of the spare word are always 0
+  assign spare_data = {spare_high, 5'd0, spare_low};
 
   // sts_ready only steers the hold muxes of the port and spare registers
   always_comb begin
@@ -53,7 +58,8 @@ module tex_status (
     sts_valid <= sts_ready ? free_valid : held_valid;
     sts_data <= sts_ready ? free_data : held_data;
     spare_valid <= sts_ready ? 1'b0 : held_spare_valid;
-    spare_data <= sts_ready ? spare_data : held_spare_data;
+    spare_high <= sts_ready ? spare_high : held_spare_data[31:16];
+    spare_low <= sts_ready ? spare_low : held_spare_data[10:0];
   end
 
 endmodule

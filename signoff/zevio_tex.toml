@@ -22,6 +22,11 @@ model = ["macros/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
 
+[[allow]]
+what = "unread_input"
+names = ["pkt_data[96]", "pkt_data[97]", "pkt_data[98]", "pkt_data[99]", "pkt_data[100]", "pkt_data[101]", "pkt_data[102]", "pkt_data[103]", "pkt_data[104]", "pkt_data[105]", "pkt_data[106]", "pkt_data[107]", "pkt_data[108]", "pkt_data[109]", "pkt_data[110]", "pkt_data[111]", "pkt_data[112]", "pkt_data[113]"]
+reason = "no packet format uses bits 113:96 of a packet, and the interface specification has them ignored"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
