@@ -69,6 +69,47 @@ white-box. It counts the cycles from a pair accepted to the tile write of each
 of its pixels, on the densest conflict-free stream, and fails above 22. It was
 seen to fail with ``+limit=14``.
 
+Gate-level checks
+-----------------
+
+Three checks read the routed netlist as it is and never rebuild the layout.
+
+The scan shift check (``make scan-sim``) first traces the eight chains in the
+netlist from ``scan_in[i]`` to ``scan_out[i]``, through buffers, inverters and
+gates that pass the chain once ``scan_en`` and ``test_mode`` are 1. It fails
+when a chain forks or ends elsewhere, when a scan flop lies on no chain, when
+the ``SE`` pin of a flop or clock gate does not follow ``scan_en``, or when
+two chains differ by more than one flop. The netlist is then simulated with
+the PDK's cell models from all X, in mode ``shift`` with ``gpu_clk`` at 10 ns.
+Each chain is shifted zeros, a walking one, alternating bits, a pseudo-random
+sequence and ones, each longer than the longest chain and offset by the chain
+number. Every bit at ``scan_out[i]`` is compared with the bit shifted in one
+chain length earlier, inverted once for each inverting flop and inverter on
+the chain, because the scan flops have only QN. The length is measured both as
+the edges until ``scan_out[i]`` leaves X and as the delay of the walking one,
+and both must equal the traced length.
+
+The reset check (``make reset-sim``) runs in functional mode from all X, on
+the RTL with the macro models and on the routed netlist with the PDK's cell
+models. ``rst_n`` is held low for 12 edges and then high for 32, with every
+valid input low, every ready input high and every data input X. Each control
+output must then be known at the edges that the Reset section of the
+interface specification gives, and ``scan_out`` must be 0. Data outputs may
+stay X.
+
+The staging netlist check (``make staging-netlist``) lists every instance of
+the synthesized and the routed netlist whose name begins with ``u_staging``.
+It fails when there is none, or when one is a latch or a macro. The clock
+gates are the write gates of the staging entries and are counted apart.
+
+Each check was seen to fail on a changed copy of its input: a flop whose
+``SE`` follows its own data input, an expected chain length one too long, a
+ready reset that falls together with the logic reset, and a latch and a
+memory placed in the staging file. The simulations use zero-delay cell models
+with timing checks off, so shift timing is covered only by static timing. The
+PDK ships its cell models in one threshold flavour, and the checks map the
+netlist's flavours onto them by name.
+
 Figures
 -------
 
@@ -108,5 +149,5 @@ Known weaknesses
 * After a reset in mid-traffic the testbench treats the pixels of pairs
   accepted in the last 160 cycles as unknown, so a pair written to a wrong
   pixel just before a reset goes unseen.
-* Scan shift is not simulated by the testbench, and no gate-level scan shift
-  simulation has been run yet.
+* Scan shift is not simulated by the testbench, only by the gate-level scan
+  check. The reset check covers one reset from power-up with idle inputs.
