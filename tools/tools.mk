@@ -3,6 +3,7 @@ TOOL_VERSIONS := $(shell gatesyn --version; laypnr --version; eqcheck --version)
 
 SYNTH := gatesyn
 PNR := laypnr -threads $(THREADS) -no_splash -exit
+PNR_ROUTE := laypnr -threads 8 -no_splash -exit
 EQUIV := eqcheck
 PNR_ENV = FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_BUILD=$(BUILD) FLOW_SDC=$(SDC_FUNC)
 
@@ -31,6 +32,47 @@ $(BUILD)/3_1_global.odb $(BUILD)/3_1_global.def $(BUILD)/3_1_global.v &: $(BUILD
 $(BUILD)/3_place.odb $(BUILD)/3_place.def $(BUILD)/3_place.v &: $(BUILD)/3_place.sum
 	$(call run_logged,$(PNR_ENV) FLOW_INPUT=$(BUILD)/3_1_global.odb $(PNR) flow/place.tcl,$(LOGS)/3_place.log)
 	@grep -h "^worst slack\|^tns" $(LOGS)/3_place.log
+
+$(BUILD)/4_cts.odb $(BUILD)/4_cts.def &: $(BUILD)/4_cts.sum
+	$(call run_logged,$(PNR_ENV) FLOW_INPUT=$(BUILD)/3_place.odb $(PNR) flow/cts.tcl,$(LOGS)/4_cts.log)
+	@grep -h "^cts: trunk\|CTS-0901\|^worst slack\|^tns" $(LOGS)/4_cts.log
+
+$(BUILD)/5_1_grt.odb $(BUILD)/5_1_grt.def &: $(BUILD)/5_1_grt.sum
+	$(call run_logged,$(PNR_ENV) FLOW_INPUT=$(BUILD)/4_cts.odb $(PNR) flow/global_route.tcl,$(LOGS)/5_1_grt.log)
+	@grep -h -B13 "^Total  " $(LOGS)/5_1_grt.log | tail -14
+	@grep -h "^worst slack\|^tns" $(LOGS)/5_1_grt.log | tail -4
+
+# detailed routing takes 8 threads, the other stages 4
+$(BUILD)/5_2_route.odb $(BUILD)/5_2_route.def &: $(BUILD)/5_2_route.sum
+	$(call run_logged,$(PNR_ENV) FLOW_INPUT=$(BUILD)/5_1_grt.odb $(PNR_ROUTE) flow/route.tcl,$(LOGS)/5_2_route.log)
+	@grep -h "^route:\|^worst slack\|^tns" $(LOGS)/5_2_route.log
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(BUILD)/6_final.sum
+	$(call run_logged,$(PNR_ENV) FLOW_INPUT=$(BUILD)/5_2_route.odb $(PNR) flow/final.tcl,$(LOGS)/6_final.log)
+	@grep -h "^worst slack\|^tns\|^Design area" $(LOGS)/6_final.log
+
+$(BUILD)/7_eco.odb $(BUILD)/7_eco.def $(BUILD)/7_eco.v $(BUILD)/7_eco.spef &: $(BUILD)/7_eco.sum
+	$(call run_logged,$(PNR_ENV) FLOW_INPUT=$(BUILD)/6_final.odb $(PNR_ROUTE) flow/eco.tcl,$(LOGS)/7_eco.log)
+	@grep -h "^eco:\|^worst slack\|^tns" $(LOGS)/7_eco.log
+
+# views, the timing models each in a session of its own corner
+$(VIEWS)/$(TOP).lef: $(BUILD)/6_final.odb flow/abstract.tcl
+	@mkdir -p $(@D)
+	$(call run_logged,$(PNR_ENV) FLOW_INPUT=$< FLOW_VIEW=$@ $(PNR) flow/abstract.tcl,$(LOGS)/view_lef.log)
+
+$(VIEWS)/$(TOP)_%.lib: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/timing_model.sdc flow/timing_model.tcl
+	@mkdir -p $(@D)
+	$(call run_logged,$(PNR_ENV) FLOW_SDC=$(BUILD)/timing_model.sdc FLOW_CORNER=$(shell echo $* | tr a-z A-Z) FLOW_INPUT=$< FLOW_VIEW=$@ $(PNR) flow/timing_model.tcl,$(LOGS)/view_lib_$*.log)
+
+staging-report-final: $(BUILD)/6_final.odb $(BUILD)/6_final.spef
+	$(call run_logged,$(PNR_ENV) FLOW_PARASITICS=$(BUILD)/6_final.spef FLOW_INPUT=$(BUILD)/6_final.odb $(PNR) scripts/staging_report.tcl,$(LOGS)/staging_report_final.log)
+	@grep -h "^staging_\|^design_" $(LOGS)/staging_report_final.log | tee $(BUILD)/staging_report_final.txt
+
+# clock insertion, skew and port-register skew after the tree and on the final wires
+check-clock: $(BUILD)/4_cts.odb $(BUILD)/6_final.odb $(BUILD)/6_final.spef
+	$(call run_logged,$(PNR_ENV) FLOW_PARASITICS=placement FLOW_INPUT=$(BUILD)/4_cts.odb $(PNR) scripts/check_clock.tcl,$(LOGS)/check_clock_cts.log)
+	$(call run_logged,$(PNR_ENV) FLOW_PARASITICS=$(BUILD)/6_final.spef FLOW_INPUT=$(BUILD)/6_final.odb $(PNR) scripts/check_clock.tcl,$(LOGS)/check_clock_final.log)
+	@grep -h "^check\|^clock_\|^port_" $(LOGS)/check_clock_cts.log $(LOGS)/check_clock_final.log
 
 # checks on the layout
 flow-ci: $(BUILD)/3_1_global.odb
