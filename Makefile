@@ -16,12 +16,16 @@ BUILD := build/flow
 LOGS := $(BUILD)/logs
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: all synth floorplan place flow-ci equiv early check-floorplan staging-report latency ci function clean FORCE
+.PHONY: all synth floorplan place cts route flow-ci equiv early check-floorplan staging-report staging-report-final check-clock latency ci function \
+	gds lef lib netlist spef sdc picture eco signoff signoff-run project-checks clean FORCE
 all: place check-floorplan staging-report
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_3_pdn.odb
 place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/7_eco.gds
 
 # a stage is redone when the content of its inputs changes: each has a sum
 # file that is rewritten only when the sums of its inputs differ
@@ -46,6 +50,55 @@ $(BUILD)/3_1_global.sum: $(BUILD)/2_3_pdn.odb flow/setup.tcl flow/scan.tcl flow/
 $(BUILD)/3_place.sum: $(BUILD)/3_1_global.odb flow/setup.tcl flow/place.tcl $(SDC_FUNC) FORCE
 	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
 
+$(BUILD)/4_cts.sum: $(BUILD)/3_place.odb flow/setup.tcl flow/clock.tcl flow/cts.tcl $(SDC_FUNC) FORCE
+	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
+
+$(BUILD)/5_1_grt.sum: $(BUILD)/4_cts.odb flow/setup.tcl flow/global_route.tcl $(SDC_FUNC) FORCE
+	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
+
+$(BUILD)/5_2_route.sum: $(BUILD)/5_1_grt.odb flow/setup.tcl flow/route.tcl $(SDC_FUNC) FORCE
+	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
+
+$(BUILD)/6_final.sum: $(BUILD)/5_2_route.odb flow/setup.tcl flow/final.tcl $(SDC_FUNC) FORCE
+	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
+
+# repairs on the routed database, rerouted in place
+$(BUILD)/7_eco.sum: $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/setup.tcl flow/eco.tcl $(SDC_FUNC) FORCE
+	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
+
+# a routed layout merged with the kit's cells in KLayout
+.PRECIOUS: $(BUILD)/%.gds.sum
+$(BUILD)/%.gds.sum: $(BUILD)/%.def flow/gds.py FORCE
+	$(call checksum,$^,$(PLATFORM_DIR) $(shell klayout -v))
+
+$(BUILD)/%.gds: $(BUILD)/%.gds.sum
+	$(call run_logged,klayout -zz -rd platform=$(PLATFORM_DIR) -rd design_def=$(BUILD)/$*.def -rd design_gds=$@ -r flow/gds.py,$(LOGS)/$*_gds.log)
+	@grep -h "^gds:" $(LOGS)/$*_gds.log
+
+# a picture of the routed layout, drawn by OpenROAD from the DEF
+picture: $(BUILD)/reports/6_final.png
+$(BUILD)/reports/6_final.png: $(BUILD)/6_final.def flow/picture.tcl
+	@mkdir -p $(@D)
+	$(call run_logged,QT_QPA_PLATFORM=offscreen FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_DEF=$< FLOW_PICTURE=$@ openroad -no_init -exit flow/picture.tcl,$(LOGS)/6_final_picture.log)
+
+# hand-off views
+VIEWS := $(BUILD)/views
+gds: $(BUILD)/6_final.gds
+lef: $(VIEWS)/$(TOP).lef
+lib: $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib
+netlist: $(BUILD)/6_final.v
+spef: $(BUILD)/6_final.spef
+sdc: $(VIEWS)/func.sdc $(VIEWS)/shift.sdc
+
+$(VIEWS)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the timing models take no driving cell at the inputs, because it would count
+# into every arc that starts at a port
+$(BUILD)/timing_model.sdc: $(SDC_FUNC)
+	grep -v "^set_driving_cell" $< > $@
+
 # the sign-off command reads the placed layout for its early checks
 early: $(BUILD)/3_place.def
 	@test -f $(SIGNOFF_CONFIG) || { echo "$(SIGNOFF_CONFIG) is missing"; exit 1; }
@@ -54,6 +107,16 @@ early: $(BUILD)/3_place.def
 # the testbench, its coverage and mutants in the sign-off command
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# every stage to the layout and its views, then the sign-off command and the
+# project's own checks; -k runs both, and either fails the target
+signoff: gds lef lib netlist spef sdc picture
+	$(MAKE) -k signoff-run project-checks
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG)
+
+project-checks: flow-ci check-floorplan staging-report staging-report-final check-clock latency equiv scan-sim reset-sim staging-netlist
 
 # what every landing must pass
 ci: function
@@ -65,3 +128,4 @@ clean:
 FORCE:
 
 include tools/tools.mk
+include tools/checks.mk

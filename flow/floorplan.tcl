@@ -75,10 +75,16 @@ foreach unit {u_color0 u_depth0} {
     dict set placement $unit [list $x MY]
     set x [expr {ceil(($x + [macro_width $macro($unit)] + $channel) / $grid) * $grid}]
 }
+
+# the tile macros' pins lie 0.144 um apart; unmirrored on the grid, an M5
+# track runs through their column, and vias dropped onto the pins from it
+# broke the M4 spacing, so the east pair stands 24 nm off the grid, midway
+# between two tracks like the mirrored west pair
+set pin_offset 0.024
 set x $core_ux
 foreach unit {u_color1 u_depth1} {
     set x [expr {$x - [macro_width $macro($unit)]}]
-    set x [expr {floor($x / $grid) * $grid}]
+    set x [expr {floor($x / $grid) * $grid + $pin_offset}]
     dict set placement $unit [list $x R0]
     set x [expr {$x - $channel}]
 }
@@ -139,7 +145,7 @@ set pitch [expr {($west_top - $west_low) / ([llength $west_order] - 1)}]
 set y $west_top
 foreach name $west_order {
     set y [expr {round($y / 0.048) * 0.048 + 0.012}]
-    place_pin -pin_name $name -layer M4 -location [list 0 $y] -pin_size {0.048 0.048} -force_to_die_boundary
+    place_pin -pin_name $name -layer M4 -location [list 0 $y] -pin_size {0.084 0.024} -force_to_die_boundary
     set y [expr {$y - $pitch}]
 }
 place_pins -hor_layers M4 -ver_layers M5

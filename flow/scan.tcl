@@ -52,6 +52,25 @@ proc replace_scan_flops {} {
     puts "scan: $replaced flops replaced, [join $first_stages] left plain"
 }
 
+# the tie that held a scan output low, and the buffers between, once nothing
+# reads them any more
+proc remove_unloaded {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { return }
+            set driver [$iterm getInst]
+        }
+        if {$driver eq "NULL" || ![regexp {^(TIELO|TIEHI|BUF)} [[$driver getMaster] getName]]} { return }
+        set input [$driver findITerm A]
+        set input_net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        if {$input_net eq "NULL"} { return }
+        set net $input_net
+    }
+}
+
 # chains in bands of equal count from north to south; each runs east along the
 # upper half of its band and back west along the lower half, so that both ends
 # lie at the west edge
@@ -66,6 +85,8 @@ proc stitch_scan_chains {} {
     set count [llength $flops]
     set flops [lsort -integer -decreasing -index 2 $flops]
 
+    set scan_out_gate [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+    set scan_out_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
     set first 0
     for {set index 0} {$index < $::scan_chains} {incr index} {
         set last [expr {($index + 1) * $count / $::scan_chains}]
@@ -83,19 +104,28 @@ proc stitch_scan_chains {} {
             set previous [[$inst findITerm QN] getNet]
         }
 
+        # scan_out stays 0 while scan_en is low, as in the RTL, so the chain
+        # ends in an AND gate beside its last flop; its buffer at the port is
+        # placed here, because port buffering passes over a net that the
+        # functional mode holds constant
         set out [$block findBTerm "scan_out\[$index\]"]
         set tie [$out getNet]
         $out disconnect
-        $out connect $previous
-        if {$tie ne "NULL"} {
-            foreach iterm [$tie getITerms] {
-                set driver [$iterm getInst]
-                if {[string match TIELO* [[$driver getMaster] getName]]} {
-                    odb::dbInst_destroy $driver
-                }
-            }
-            if {[llength [$tie getITerms]] == 0 && [llength [$tie getBTerms]] == 0} { odb::dbNet_destroy $tie }
+        set gate [odb::dbInst_create $block $scan_out_gate "scan_out_gate_$index"]
+        set buffer [odb::dbInst_create $block $scan_out_buffer "scan_out_buffer_$index"]
+        foreach cell [list $gate $buffer] {
+            $cell setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
+            $cell setPlacementStatus PLACED
         }
+        [$gate findITerm A] connect $previous
+        [$gate findITerm B] connect [port_net $block scan_en]
+        set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+        [$gate findITerm Y] connect $gated
+        [$buffer findITerm A] connect $gated
+        set port [odb::dbNet_create $block "scan_out_port_$index"]
+        [$buffer findITerm Y] connect $port
+        $out connect $port
+        if {$tie ne "NULL"} { remove_unloaded $tie }
         puts "scan: chain $index has [llength $order] flops"
     }
 }

@@ -9,16 +9,24 @@ read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 
-# slow corner
-foreach flavour {LVT SLVT} {
-    read_liberty $nldm/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
-    read_liberty $nldm/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz
-    read_liberty $nldm/asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz
-    read_liberty $nldm/asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz
-    read_liberty $nldm/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz
+# the slow corner up to placement; from the clock tree on, a stage sets
+# corners to {SS FF} first, for setup at SS and hold at FF
+if {![info exists corners]} { set corners SS }
+if {[llength $corners] > 1} { define_corners {*}[string tolower $corners] }
+foreach corner $corners {
+    set scene [expr {[llength $corners] > 1 ? [list -corner [string tolower $corner]] : {}}]
+    foreach flavour {LVT SLVT} {
+        read_liberty {*}$scene $nldm/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+        read_liberty {*}$scene $nldm/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
+        read_liberty {*}$scene $nldm/asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz
+        read_liberty {*}$scene $nldm/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz
+        read_liberty {*}$scene $nldm/asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz
+    }
+
+    # the memories have typical views only, the same at every corner
+    read_liberty {*}$scene $nldm/fakeram_256x64.lib
+    read_liberty {*}$scene $nldm/fakeregfile_128x64.lib
 }
-read_liberty $nldm/fakeram_256x64.lib
-read_liberty $nldm/fakeregfile_128x64.lib
 
 # design
 set design $::env(FLOW_INPUT)

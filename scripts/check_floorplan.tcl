@@ -152,11 +152,15 @@ if {$stage eq "floorplan"} {
         }
         return $found
     }
+    # through buffers to the port, and through the AND gate that holds the
+    # port at 0 while scan_en is low
     proc reaches_port {net name} {
         foreach bterm [$net getBTerms] { if {[$bterm getName] eq $name} { return 1 } }
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            set master [[$inst getMaster] getName]
+            set through [expr {[regexp {^(BUF|INV)} $master] || ([regexp {^AND2} $master] && [[$iterm getMTerm] getName] eq "A")}]
+            if {[$iterm isInputSignal] && $through} {
                 if {[reaches_port [[$inst findITerm Y] getNet] $name]} { return 1 }
             }
         }
@@ -198,11 +202,13 @@ if {$stage eq "floorplan"} {
     }
     check [expr {$first_stage_scan == 0}] "no scan flop takes rst_n"
 
-    # scan_en reaches every scan enable through a tree of buffers and inverter
-    # pairs, and no other load; the repairs size the tree by load and slew, so
-    # the fanout bound only catches a net that drives the enables by itself
+    # scan_en reaches every scan enable and the gates of the scan outputs
+    # through a tree of buffers and inverter pairs, and no other load; the
+    # repairs size the tree by load and slew, so the fanout bound only catches
+    # a net that drives the enables by itself
     set fanouts {}
     set enables 0
+    set output_gates 0
     set others {}
     proc follow_tree {net inverted} {
         set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
@@ -216,6 +222,8 @@ if {$stage eq "floorplan"} {
                 follow_tree [[$inst findITerm Y] getNet] [expr {!$inverted}]
             } elseif {!$inverted && [regexp {^(SDFH|ICG)} $master] && [[$iterm getMTerm] getName] eq "SE"} {
                 incr ::enables
+            } elseif {!$inverted && [regexp {^AND2} $master] && [[$iterm getMTerm] getName] eq "B"} {
+                incr ::output_gates
             } else {
                 lappend ::others "[$inst getName]/[[$iterm getMTerm] getName]"
             }
@@ -224,6 +232,7 @@ if {$stage eq "floorplan"} {
     follow_tree [[$block findBTerm scan_en] getNet] 0
     set largest [tcl::mathfunc::max {*}$fanouts]
     check [expr {$enables >= $scan_flops && $largest <= 100}] "scan_en tree reaches $enables scan enables, largest fanout $largest"
+    check [expr {$output_gates == $chain_count}] "scan_en gates $output_gates scan outputs"
     check [expr {[llength $others] == 0}] "scan_en reaches nothing else: [lrange $others 0 4]"
 }
 

@@ -1,6 +1,14 @@
 source [file dirname [info script]]/../flow/setup.tcl
-read_sdc $::env(FLOW_SDC)
-estimate_parasitics -placement
+
+# a placed layout by estimates, a routed one with its tree by its SPEF file
+if {[info exists ::env(FLOW_PARASITICS)]} {
+    set ::clock_tree_built 1
+    read_sdc $::env(FLOW_SDC)
+    read_spef $::env(FLOW_PARASITICS)
+} else {
+    read_sdc $::env(FLOW_SDC)
+    estimate_parasitics -placement
+}
 
 set paths [find_timing_paths -path_group staging -path_delay max -group_path_count 1]
 if {[llength $paths] == 0} {
@@ -19,7 +27,7 @@ set design_cells 0
 set design_slvt 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
     set slvt [string match *_SL [$master getName]]
     incr design_cells
     incr design_slvt $slvt

@@ -1,0 +1,54 @@
+set corners {SS FF}
+source [file dirname [info script]]/setup.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+read_spef $build/6_final.spef
+set reports $build/reports
+file mkdir $reports
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# cells other than fillers
+proc logic_cells {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE_SPACER"} { incr count }
+    }
+    return $count
+}
+set cells_before [logic_cells]
+
+# repairs on the extracted wires; the routes of the nets they touch are made
+# again at the end of the incremental session, and the rest stay
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 2 -hold_missed_only
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+detailed_route -check_only -output_drc $reports/7_eco_drc.rpt
+set report [open $reports/7_eco_drc.rpt]
+set violations [regexp -all -line {^violation type} [read $report]]
+close $report
+puts "eco: [expr {[logic_cells] - $cells_before}] cells added, $violations router violations"
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -exact
+write_spef $build/7_eco.spef
+read_spef $build/7_eco.spef
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+write_db $build/7_eco.odb
+write_def $build/7_eco.def
+write_verilog $build/7_eco.v

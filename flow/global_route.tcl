@@ -1,0 +1,54 @@
+set corners {SS FF}
+source [file dirname [info script]]/setup.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+# signals stay on M2 to M7 as the floorplan set them; the memories obstruct M1
+# to M4, so only M5 to M7 pass over them; global_route stops with an error
+# where overflow remains
+global_route -congestion_iterations 100 -verbose
+
+# repair on the routes, setup at SS and hold at FF
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+
+# scan_en and test_mode are constants in both modes, and the repairs pass over
+# constant nets, so the scan_en tree is sized for slew with them lifted
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10
+read_sdc $::env(FLOW_SDC)
+
+# in scan shift the tester drives rst_n straight into the synchronizer, whose
+# hold the functional mode leaves unchecked
+unset_path_exceptions -hold -from [get_ports rst_n]
+repair_timing -hold -hold_margin 5 -hold_missed_only
+read_sdc $::env(FLOW_SDC)
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_iterations 100 -verbose
+
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay max -scenes ss -group_path_count 10 -format end
+report_checks -path_delay max -scenes ss -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -scenes ff -group_path_count 10 -format end
+report_checks -path_group staging -path_delay max -scenes ss -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# detailed routing starts only from routes that miss setup by under 2% of the period
+set worst [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0] slack]
+if {$worst < -20} { error "setup misses by [expr {-$worst}] ps on the global routes" }
+
+global_connect
+write_db $build/5_1_grt.odb
+write_def $build/5_1_grt.def

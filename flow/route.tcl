@@ -1,0 +1,42 @@
+set corners {SS FF}
+source [file dirname [info script]]/setup.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set reports $build/reports
+file mkdir $reports
+
+detailed_route -output_drc $reports/5_2_route_drc.rpt -verbose 1
+
+# repair on extracted wires, routed again round by round
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set_extraction_rules_file $platform/rcx_patterns.rules
+repair_routed_timing -hold_margin 5 -extract_args "-ext_model_file $platform/rcx_patterns.rules" \
+    -route_args "-output_drc $reports/5_2_route_drc.rpt"
+
+# fillers only, no decaps, so that nothing new meets the routed wires; the taps stay
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+
+# ASAP7's technology LEF has no antenna rules, so this finds nothing by design
+check_antennas -report_file $reports/5_2_antenna.rpt
+detailed_route -check_only -output_drc $reports/5_2_route_drc.rpt
+set report [open $reports/5_2_route_drc.rpt]
+set violations [regexp -all -line {^violation type} [read $report]]
+close $report
+puts "route: $violations router violations"
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay max -scenes ss -group_path_count 10 -format end
+report_checks -path_delay max -scenes ss -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -scenes ff -group_path_count 10 -format end
+report_checks -path_group staging -path_delay max -scenes ss -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $build/5_2_route.odb
+write_def $build/5_2_route.def
