@@ -339,6 +339,14 @@ Setup budget at SS, for a register-to-register path:
    OCV on a 300 ps tree      ~-30 ps
    left for logic and wire   ~860 ps
 
+The tree is built with its wires estimated on M5. The SRAM clock pins are
+taken off the net before the tree is built, and each macro gets its own leaf
+buffer beside its pins afterwards. Hung on the leaf of the registers that feed
+it, 110 um away, bank 0 was clocked 170 ps late and hold repair added 8,600
+cells. In run s2 the insertion delay is 273 ps at SS and 168 ps at FF, the
+skew 28 ps and 16 ps, and every port register lies within 12.4 ps of the
+mean.
+
 Port budgets count from the mean clock arrival at the registers. A north
 input arrives 450 ps after the edge and leaves 520 ps for the pin-to-register
 wire and setup, and a north output must leave the block 550 ps after the edge.
@@ -368,14 +376,18 @@ and eight chains of equal length (within one flop) are stitched by placement
 from ``scan_in[i]`` to ``scan_out[i]`` on the west edge. Shift runs at 100 MHz
 in mode ``shift``. The chains invert, because ASAP7 scan flops have only a QN
 output. ``scan_en`` reaches every scan flop and clock gate through a buffer
-tree. No chain ends on the synchronizer's first stage.
+tree. The synchronizer's first flop stays a plain flop outside the chains.
+Each chain ends in an AND gate with ``scan_en`` ahead of the port buffer, so
+that ``scan_out`` is 0 in functional mode.
 
 Power
 -----
 
 The grid has followpin rails on M1 and M2, straps on M5 and M6 that also reach
 the SRAMs' M4 supply stripes, and straps on M8 and M9 that are the block's
-supply pins. Signals route on M1 to M7, and over the macros on M5 to M7 only.
+supply pins. M6 and M8 both run east to west, so straps on M7 join them. In
+run s2 the static drop is 2.75% of the supply (19.3 mV at TT), against the
+limit of 3%, at 67.1 mW of workload power. Signals route on M1 to M7, and over the macros on M5 to M7 only.
 
 The sign-off analysis adds 3.0 mW for each texel bank and 2.5 mW for each
 tile macro to the power that the workload gives each instance. That power

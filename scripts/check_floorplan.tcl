@@ -119,6 +119,17 @@ foreach bterm [$block getBTerms] {
 }
 check [expr {[llength $high_pins] == 0}] "pin layers, wrong: [lsort -unique $high_pins]"
 
+# outline frozen at RTL freeze
+set frozen_die {276.102 72.36}
+set frozen_core {271.782 68.04}
+set die_size [list [microns [$die dx]] [microns [$die dy]]]
+set core_size [list [microns [$core dx]] [microns [$core dy]]]
+set outline_kept 1
+foreach size [concat $die_size $core_size] frozen [concat $frozen_die $frozen_core] {
+    if {abs($size - $frozen) > 0.001} { set outline_kept 0 }
+}
+check $outline_kept "outline die [join $die_size { x }] core [join $core_size { x }] um, frozen die [join $frozen_die { x }] core [join $frozen_core { x }]"
+
 if {$stage eq "floorplan"} {
     # utilization of the synthesized cells and the macros, without taps
     set area 0
