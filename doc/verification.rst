@@ -69,6 +69,40 @@ white-box. It counts the cycles from a pair accepted to the tile write of each
 of its pixels, on the densest conflict-free stream, and fails above 22. It was
 seen to fail with ``+limit=14``.
 
+Layout checks
+-------------
+
+Four scripts hold the layout to the plan. Each exits non-zero on a miss and
+was seen to fail on a changed input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Check
+     - What it holds
+     - Seen to fail on
+   * - ``make flow-ci``
+     - no unconstrained endpoint, no constraint that matches nothing, legal
+       macros and every supply pin connected, in both modes
+     - a constraint with a query that matches nothing, and one without the
+       scan output delays
+   * - ``make check-floorplan``
+     - the frozen outline, 52% utilization at the floorplan, macro order,
+       orientation, channels and keep-outs, pin edges, routing layers, and
+       the eight chains of equal length within one flop
+     - a tile macro mirrored the wrong way and lifted off the south edge, and
+       an outline 0.06 um lower than the frozen one
+   * - ``make check-clock``
+     - insertion delay and skew at SS and FF, every stream port register on
+       the ungated clock and within 30 ps of the mean
+     - the placed database before the tree, and a port register moved onto
+       the trunk (214.5 ps off the mean)
+   * - ``make staging-report``
+     - worst slack of the path group ``staging``, cell area and SLVT share of
+       the staging file, SLVT share of the block
+     - prints figures only; the run table keeps them
+
 Gate-level checks
 -----------------
 
@@ -122,7 +156,7 @@ Figures
      - Source
    * - pair rate, conflict-free workload
      - 1.000
-     - sign-off bench check, commit 2057ee2
+     - sign-off run s2, commit cf4bc72
    * - accept to tile write, conflict-free
      - 15 cycles
      - latency bench, commit 4df08c7
@@ -135,6 +169,9 @@ Figures
    * - mutants caught
      - 100% of all, 90% of control
      - sign-off mutants check, commit 2057ee2
+   * - scan chains shifted, lengths
+     - 8 of 8, 1,069 to 1,070 flops
+     - scan check on run s2, commit cf4bc72
 
 Known weaknesses
 ----------------
