@@ -100,8 +100,8 @@ was seen to fail on a changed input.
        the trunk (214.5 ps off the mean)
    * - ``make staging-report``
      - worst slack of the path group ``staging``, cell area and SLVT share of
-       the staging file, SLVT share of the block
-     - prints figures only; the run table keeps them
+       the staging file, and SLVT on at most 32% of the block's cells
+     - a limit of 0.5% SLVT given through ``SLVT_LIMIT``
 
 Gate-level checks
 -----------------

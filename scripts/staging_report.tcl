@@ -48,3 +48,11 @@ puts [format "staging_cells %d" $staging_cells]
 puts [format "staging_slvt_pct %.1f" [expr {100.0 * $staging_slvt / $staging_cells}]]
 puts [format "design_cells %d" $design_cells]
 puts [format "design_slvt_pct %.1f" [expr {100.0 * $design_slvt / $design_cells}]]
+
+# the specification allows SLVT on at most 32% of cells
+set slvt_limit 32.0
+if {[info exists ::env(SLVT_LIMIT)]} { set slvt_limit $::env(SLVT_LIMIT) }
+if {100.0 * $design_slvt / $design_cells > $slvt_limit} {
+    puts [format "staging report: SLVT on %.1f%% of cells, over %.1f%%" [expr {100.0 * $design_slvt / $design_cells}] $slvt_limit]
+    exit 1
+}
