@@ -243,7 +243,7 @@ only by bank ``e mod 4``, so no entry needs a write mux, and
 ``STAGING_DEPTH`` is a multiple of four and at least 16. Above 16, the extra
 entries let the scheduler run further ahead under conflicts:
 
-.. list-table:: Cycles lost under conflicts, 720 back-to-back pairs a shape over three seeds
+.. list-table:: Cycles lost under conflicts at commit 8483e97, 720 back-to-back pairs a shape over three seeds (the streams are not kept in the repository)
    :header-rows: 1
 
    * - Stream
@@ -279,7 +279,7 @@ filter input register in one cycle, and forms the path group ``staging``.
 Size against the plan
 ---------------------
 
-.. list-table:: Synthesized cells by unit, against the plan's estimates
+.. list-table:: Synthesized cells by unit at the first synthesis (commit ee12a6d), against the plan's estimates
    :header-rows: 1
 
    * - Unit
@@ -314,7 +314,8 @@ The block is about a third below its planned 51,000 cells. The filters and
 post units come to half their estimates, because every lerp is built as
 ``a * 256 + (b - a) * w + 128``, one 9x8 multiply, where the estimate assumed
 two 8x8 multiplies. With run-ahead and 24 entries, synthesis gives 37,200
-cells and placement adds scan, repair and tap cells. No function was added or
+cells, and run s2 places 48,388 once scan, clock tree, hold and repair cells
+are in. No function was added or
 removed to move the count.
 
 Clocking
