@@ -63,7 +63,8 @@ Both inputs must be held at 0 in functional mode.
 Power
 -----
 
-The block's supply pins are the straps on M8 and M9. Static IR drop inside the
+The block's supply pins ``VDD`` and ``VSS`` are the straps on M8 and M9, with
+13 pin shapes each on M9. Static IR drop inside the
 block is held to 3% of the supply, and the chip grid's own drop adds to it, so
 the chip level must budget its share on top.
 

@@ -436,6 +436,12 @@ directly north of the banks, with the filters on either side and the post
 units beyond them, so that the 256 read bits fan out over the shortest
 distance.
 
+Placement regions are made by query on instance names for the staging file
+and the two post units only. Holding the aligner inside the staging file's
+region cost about 40 ps on the lane paths in run p1, so the aligner is left
+free, and in run s2 it settles east of the banks. The staging file, the
+filters and the post units land where the drawing above puts them.
+
 Hierarchy
 ---------
 
