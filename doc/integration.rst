@@ -39,9 +39,13 @@ clock at the port registers, which the Liberty views carry.
 
 ``rst_n`` is asynchronous at the pin. The L2 ends of the fill, tile load and
 flush streams must be reset together with the block, because a burst that
-loses one end's framing shifts every later transfer. The shader core need not
-be reset with the block, but must send the primitive state again after a reset
-and must not wait for the status word of a command that was in flight.
+loses one end's framing shifts every later transfer. The shader core's packet
+and status stream ends must be reset with ``rst_n`` as well: while it is low
+they hold ``pkt_valid`` and ``sts_ready`` low, drop the packet that they were
+offering and every command whose status word is outstanding, and after it the
+shader core sends the primitive state before its next pair. A packet held on
+the stream across a reset would enter ahead of the new state and be drawn with
+the state of reset.
 
 Latency
 -------

@@ -494,7 +494,11 @@ Where requests meet
        read alone.
    * - Two different words of one bank wanted in one cycle
      - Results are unchanged. The packet stream loses at most ``n - 1``
-       cycles for a pair that asks one bank for ``n`` different words.
+       cycles for a pair, where ``n`` is the largest number of different
+       words that the pair still needs from one bank once every pair
+       before it has been read; words read for it earlier, in cycles that
+       the pairs before it left a bank idle, are not counted (see
+       Throughput).
    * - One pixel written by several pairs in flight
      - Every pair sees the tile as left by all pairs accepted before it, so
        depth test and blend use the newest stored values.
@@ -521,6 +525,16 @@ packet was a pair accepted in the cycle before, it asks no bank for more than
 one word. With every pair of a stream
 offered back to back and conflict-free, and no other packet between them, the
 block accepts one pair each cycle.
+
+Under bank conflicts, the block reads words for up to two pairs behind the
+oldest unread one from the banks that the older pairs leave idle in a cycle,
+as far as free staging entries allow, so the loss of a pair counts only what
+is left for it to read, and it shrinks as the staging depth grows. One stream
+is specified: pairs that alternate between asking banks 0 and 2 for two
+different words each and asking banks 1 and 3 for two different words each,
+offered back to back with no word shared between neighbours (for instance
+base columns 0 and 4, then 2 and 6, on one even row), are accepted at one pair
+each cycle.
 
 Reset
 -----
@@ -550,9 +564,15 @@ after it leaves. After reset:
 
 The L2 ends of the fill, tile load and flush streams must be reset with
 ``rst_n``, because their bursts would lose their framing if only one end were
-reset. The shader core need not be reset with the block, but must send the
-primitive state again before its next pair, and must not expect a status word
-for a command that was in flight.
+reset. The shader core's packet and status stream ends must be reset with
+``rst_n`` too: while ``rst_n`` is low they hold ``pkt_valid`` and
+``sts_ready`` low, drop the packet that they were offering, and drop every
+command whose status word has not arrived. A packet offered and held across a
+reset would otherwise enter ahead of the new primitive state, and be drawn
+with the state of reset into a tile that kept its contents, while the shader
+core waited for a status word that never comes. After reset the shader core
+sends the primitive state before its next pair; a pair sent before it is
+drawn with the state of reset.
 
 Scan and test
 -------------

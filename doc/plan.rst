@@ -365,9 +365,11 @@ by a third register. Every other register has a synchronous reset or none, becau
 no asynchronous reset. The second flop clears the ready registers and the
 third register resets the logic, so ready falls one cycle before the logic enters reset
 and rises one cycle after it leaves. In test mode the synchronizer is
-bypassed. The L2 ends of the fill, tile load and flush streams must be reset
-with ``rst_n``, and the shader core must send the primitive state again after a
-reset.
+bypassed. The L2 ends of the fill, tile load and flush streams, and the
+shader core's packet and status ends, must be reset with ``rst_n``. The shader
+core's ends then drop the packet that they were offering and every command
+whose status word is outstanding, and send the primitive state again before
+the next pair (interface specification, section Reset).
 
 Scan
 ----

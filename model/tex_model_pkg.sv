@@ -116,6 +116,11 @@ package tex_model_pkg;
     return bank_demand(words, previous) <= 1;
   endfunction
 
+  // the most cycles that a pair's conflicts may cost the packet stream when every
+  // new word is counted; words that the block reads for the pair ahead of time,
+  // while the pairs before it leave banks idle, only lower the loss, so the sum
+  // over a stream bounds its loss from above (interface specification, Where
+  // requests meet and Throughput)
   function automatic int allowed_loss(const ref int words[$], const ref int previous[$]);
     int demand = bank_demand(words, previous);
     return demand > 1 ? demand - 1 : 0;

@@ -63,6 +63,8 @@ package tex_bench_pkg;
     ITEM_LOSS_END,
     ITEM_RATE_BEGIN,
     ITEM_RATE_END,
+    ITEM_ALTERNATE_BEGIN,
+    ITEM_ALTERNATE_END,
     ITEM_PRESSURE
   } item_kind_e;
 
@@ -79,6 +81,8 @@ package tex_bench_pkg;
     bit accepted;
     bit headed;
     bit complete;
+    bit reset_drops;
+    bit dropped;
     longint accepted_cycle;
 
     function new(item_kind_e item_kind);
@@ -154,7 +158,8 @@ package tex_bench_pkg;
       items.push_back(item);
     endfunction
 
-    // the shader core is not reset, so it goes on with the packets after this item
+    // the shader core's ends are reset with rst_n: the packet that it offers is
+    // dropped, and it goes on with the packets after this item once reset is over
     function void add_reset(int cycles);
       bench_item item = new(ITEM_RESET);
       item.count = cycles;

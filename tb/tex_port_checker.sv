@@ -95,6 +95,11 @@ module tex_port_checker (
         bench_fail($sformatf("control output unknown: pkt_ready %b sts_valid %b fill_ready %b tld_ready %b tfl_valid %b", pkt_ready, sts_valid, fill_ready, tld_ready, tfl_valid));
     end
 
+    // the shader core's packet and status ends are reset with rst_n, as are the L2 ends
+    if (rst_n === 1'b0 && (pkt_valid !== 1'b0 || sts_ready !== 1'b0 || fill_valid !== 1'b0 || tld_valid !== 1'b0 || tfl_ready !== 1'b0))
+      bench_fail($sformatf("environment not in reset while rst_n is low: pkt_valid %b sts_ready %b fill_valid %b tld_valid %b tfl_ready %b",
+                           pkt_valid, sts_ready, fill_valid, tld_valid, tfl_ready));
+
     if (reset_seen && scan_out !== 8'h00)
       bench_fail($sformatf("scan_out %h in functional mode", scan_out));
 

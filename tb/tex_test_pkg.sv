@@ -3,6 +3,9 @@ package tex_test_pkg;
   import tex_model_pkg::*;
   import tex_bench_pkg::*;
 
+  // the alternating stream of the throughput section, in pairs a cycle times 1000
+  localparam int ALTERNATE_LEAST_MILLI = 1000;
+
   class bench_tests extends stream_builder;
 
     bit test_mode = 0;
@@ -170,6 +173,24 @@ package tex_test_pkg;
       end
     endfunction
 
+    // pairs on one even row alternate between base columns 0 and 4, which ask
+    // banks 0 and 2 for two words each, and base columns 2 and 6, which ask
+    // banks 1 and 3 for two words each; no word repeats from a pair to the next
+    function void add_alternating(int pairs, int least_milli);
+      int row = 2 * rng.below(8);
+      bench_item marker = new(ITEM_ALTERNATE_BEGIN);
+      void'(add_packet(texture_packet(rng.below(256), 4, 4, 0, 1, 0)));
+      marker.count = least_milli;
+      items.push_back(marker);
+      for (int k = 0; k < pairs; k++)
+        if (k % 2 == 0)
+          add_indexed_pair(0, row, 4, row);
+        else
+          add_indexed_pair(2, row, 6, row);
+      add_marker(ITEM_ALTERNATE_END);
+      add_idle(30);
+    endfunction
+
     function void build_conflicts();
       add_pressure(100, 100, 100, 0);
       add_setup();
@@ -212,6 +233,8 @@ package tex_test_pkg;
         add_marker(ITEM_LOSS_END);
         add_idle(30);
       end
+
+      add_alternating(200, ALTERNATE_LEAST_MILLI);
 
       add_staging_pressure(4);
       $display("conflict shapes: %0d %0d %0d %0d %0d pairs with 0 to 4 banks asked twice", shape_count[0], shape_count[1], shape_count[2], shape_count[3], shape_count[4]);
@@ -446,6 +469,17 @@ package tex_test_pkg;
       add_random_primitive(20, 0, 0);
     endfunction
 
+    // a pair that the shader core offers behind a command that the reset
+    // interrupts; the reset of the shader core's end drops it
+    function void add_pair_dropped_by_reset();
+      int px, y;
+      bench_item item;
+      next_position(px, y);
+      item = add_packet(pair_packet(px, y, 1, 1, random_coordinate(rng.below(16)), random_coordinate(rng.below(16)),
+                                    random_coordinate(rng.below(16)), random_coordinate(rng.below(16))));
+      item.reset_drops = 1;
+    endfunction
+
     function void build_reset_l2();
       add_pressure(100, 100, 100, 0);
       add_setup();
@@ -458,6 +492,7 @@ package tex_test_pkg;
         add_random_state();
         add_random_primitive(20, 0, 0);
         void'(add_fill(start, 300, rng.range(1, 299)));
+        add_pair_dropped_by_reset();
         add_after_reset();
         add_checked_flush();
         void'(add_fill(start, 300));
@@ -467,6 +502,7 @@ package tex_test_pkg;
         // mid-load, once right after the header
         add_random_primitive(10, 0, 0);
         void'(add_load(round == 0 ? rng.range(1, 511) : 0));
+        add_pair_dropped_by_reset();
         add_after_reset();
         add_checked_flush();
         add_clear();
@@ -474,6 +510,7 @@ package tex_test_pkg;
 
         // mid-flush; the tile must be intact afterwards
         void'(add_flush(rng.range(1, 511)));
+        add_pair_dropped_by_reset();
         add_after_reset();
         add_checked_flush();
         void'(add_load());

@@ -138,6 +138,12 @@ module zevio_tex_tb;
   bit rate_window = 0;
   int rate_offered = 0;
   int rate_accepted = 0;
+  bit alternate_window = 0;
+  int alternate_offered = 0;
+  int alternate_accepted = 0;
+  int alternate_least = 0;
+  int packets_dropped = 0;
+  bench_item reset_drops[$];
   int stall_cycles = 0;
   int stall_allowed = 0;
   longint excuse_until = 0;
@@ -159,6 +165,9 @@ module zevio_tex_tb;
     tests = new(seed);
     if (tests.build(test_name)) begin
       items = tests.items;
+      foreach (items[i])
+        if (items[i].reset_drops)
+          reset_drops.push_back(items[i]);
       test_mode = tests.test_mode;
       if (test_mode)
         reset_edge = 1;
@@ -172,9 +181,28 @@ module zevio_tex_tb;
 
   // inputs change on the falling edge, outputs are sampled on the rising edge
 
+  // the shader core's end is reset with rst_n: it drops the packet that it
+  // offers, and a fill or load command dropped so never gets its L2 words
+  task automatic drop_offered();
+    offered.dropped = 1;
+    packets_dropped++;
+    if (fill_bursts.size() > 0 && fill_bursts[$] == offered)
+      void'(fill_bursts.pop_back());
+    if (load_bursts.size() > 0 && load_bursts[$] == offered)
+      void'(load_bursts.pop_back());
+  endtask
+
   task automatic drive_packets();
     if (!driver_enabled)
       return;
+    if (rst_n !== 1'b1) begin
+      if (pkt_valid && !offered_taken)
+        drop_offered();
+      pkt_valid = 0;
+      offered = null;
+      offered_taken = 0;
+      return;
+    end
     if (pkt_valid && !offered_taken)
       return;
     pkt_valid = 0;
@@ -213,6 +241,8 @@ module zevio_tex_tb;
         ITEM_RESET: begin
           void'(items.pop_front());
           reset_request = item.count;
+          drive_reset();
+          return;
         end
         ITEM_LOSS_BEGIN: begin
           void'(items.pop_front());
@@ -236,6 +266,23 @@ module zevio_tex_tb;
         ITEM_RATE_END: begin
           void'(items.pop_front());
           rate_window = 0;
+        end
+        ITEM_ALTERNATE_BEGIN: begin
+          void'(items.pop_front());
+          alternate_window = 1;
+          alternate_offered = 0;
+          alternate_accepted = 0;
+          alternate_least = item.count;
+        end
+        ITEM_ALTERNATE_END: begin
+          int milli;
+          void'(items.pop_front());
+          alternate_window = 0;
+          milli = alternate_offered > 0 ? int'((longint'(alternate_accepted) * 1000) / longint'(alternate_offered)) : 0;
+          $display("FIGURE alternate_pair_rate %0d.%03d", milli / 1000, milli % 1000);
+          if (alternate_offered == 0 || milli < alternate_least)
+            bench_fail($sformatf("alternating stream: %0d pairs taken in %0d cycles offered, at least %0d.%03d a cycle required",
+                                 alternate_accepted, alternate_offered, alternate_least / 1000, alternate_least % 1000));
         end
         ITEM_PRESSURE: begin
           void'(items.pop_front());
@@ -303,11 +350,12 @@ module zevio_tex_tb;
     tfl_ready = pressure_rng.chance(tfl_percent);
   endtask
 
+  // a reset asked for at a rising edge reaches both ends at the next falling one
   always @(negedge gpu_clk) begin
-    drive_packets();
     drive_reset();
+    drive_packets();
     drive_l2();
-    sts_ready = pressure_rng.chance(sts_percent);
+    sts_ready = pressure_rng.chance(sts_percent) && rst_n === 1'b1;
     scan_in = 8'(pressure_rng.next());
   end
 
@@ -509,9 +557,12 @@ module zevio_tex_tb;
       if (rate_accepted < rate_offered)
         bench_fail($sformatf("pair rate below 1: %0d pairs taken in %0d cycles offered", rate_accepted, rate_offered));
     end
+    foreach (reset_drops[i])
+      if (!reset_drops[i].dropped)
+        bench_fail("a pair meant to wait behind an interrupted command was never dropped by a reset");
     if (stall_cycles > stall_allowed)
       bench_fail($sformatf("pkt_ready low for %0d cycles that no command or bank conflict explains, %0d allowed", stall_cycles, stall_allowed));
-    $display("pairs %0d, status words %0d, tfl words %0d (%0d bytes checked, %0d unknown), resets %0d", pairs_taken, status_words, tfl_words, tfl_bytes_checked, tfl_bytes_skipped, resets);
+    $display("pairs %0d, status words %0d, tfl words %0d (%0d bytes checked, %0d unknown), resets %0d, packets dropped by reset %0d", pairs_taken, status_words, tfl_words, tfl_bytes_checked, tfl_bytes_skipped, resets, packets_dropped);
     $display("stream stalls %0d, allowed by bank conflicts %0d", stall_cycles, stall_allowed);
     $display("FIGURE cycles %0d", cycle);
     if (failures > 0) begin
@@ -541,6 +592,13 @@ module zevio_tex_tb;
         if (taken)
           rate_accepted++;
       end
+      if (alternate_window && packet_type(pkt_data) == TYPE_PAIR) begin
+        alternate_offered++;
+        if (taken)
+          alternate_accepted++;
+      end
+      if (taken && offered != null && offered.reset_drops)
+        bench_fail("a pair that waited behind an interrupted command was taken: the reset should have dropped it");
       if (loss_window && !taken && !holds_stream(pkt_data))
         loss_cycles++;
       if (!taken && rst_n === 1'b1 && high_run > RESET_SLACK && status_commands.size() == 0 && cycle > excuse_until)
