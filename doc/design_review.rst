@@ -152,6 +152,35 @@ Later changes
        so the timing at the ports is unchanged.
      - bench runs ``test=reset_traffic`` and ``test=reset_l2``, and the
        crossings check of sign-off
+   * - R14
+     - The plan kept the shader core out of reset. With a flush running,
+       ``pkt_ready`` low and the next pair already offered, a reset drops the
+       flush, so its status word never comes, and the pair, held on the
+       stream as valid/ready requires, enters before any new state packet
+       and is drawn with the state of reset into the tile that kept its
+       contents. With the testbench's shader core left offering across the
+       reset, the pair was taken after it.
+     - serious
+     - The shader core's packet and status ends are reset with ``rst_n``:
+       they drop the packet on offer and the commands whose status word is
+       outstanding, and send the state again before the next pair. No RTL
+       change: the block already drops all that was in flight.
+     - bench run ``test=reset_l2`` (a pair waits behind each interrupted
+       fill, load and flush and must be dropped), and the port checker's
+       rule on ``pkt_valid`` and ``sts_ready`` in reset
+   * - R15
+     - Read as a fixed hold, the rule that a pair asking one bank for ``n``
+       words holds the stream ``n - 1`` cycles gives 0.5 pairs a cycle at
+       any depth on pairs that alternate between banks 0 and 2 twice and
+       banks 1 and 3 twice, where run-ahead gives one. The testbench bounded
+       the loss only from above, so a scheduler built to the fixed rule
+       passed it.
+     - serious
+     - ``n`` counts only the words still to read once the pairs before have
+       been read, and the alternating stream is specified at one pair a
+       cycle. The RTL already ran it at that rate; no RTL change.
+     - bench run ``test=conflicts``, ``FIGURE alternate_pair_rate``, which
+       fails below 1.000
 
 Left unchecked by the review: the exit from scan mode while reset is held,
 clock gates against the synchronous reset, the timing of the cycle-14 blend

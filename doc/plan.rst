@@ -219,10 +219,19 @@ asks for, one word per bank and cycle. A bank that the head leaves idle goes
 to the oldest pair behind it that asks for that bank, as far as free staging
 entries allow, and the entry is recorded for that pair until it becomes the
 head. Pairs leave the grant stage one a cycle and in order, so the filters and
-post units see a fixed latency. A pair that asks one bank for ``n`` different
-words holds the stream for at most ``n - 1`` cycles, and less when the pairs
-behind it fill its idle banks. Each bank keeps a count of its busy entries, so
-that no adder tree stands in front of the grant.
+post units see a fixed latency. A pair holds the stream for at most ``n - 1``
+cycles, where ``n`` is the largest number of words that it still needs from
+one bank when it becomes the head: the words read for it while it waited
+behind are not counted. Each bank keeps a count of its busy entries, so that
+no adder tree stands in front of the grant.
+
+On pairs that alternate between banks 0 and 2 twice and banks 1 and 3 twice,
+the head's second words and the next pair's first words are read in the same
+cycle, so the stream is never held. The testbench's ``test=conflicts`` run
+measured 1.000 pairs a cycle on 200 such pairs at commit 4ec7511; scratch
+copies of that commit gave 1.000 with ``STAGING_DEPTH`` at 16 or 20 and with
+``GRANT_PAIRS`` at 2, and 0.512 with the idle banks given to the head pair
+only, which is what a fixed hold of ``n - 1`` cycles would give.
 
 Staging file sizing
 -------------------

@@ -12,15 +12,17 @@ Testbench
 ---------
 
 The top-level testbench ``zevio_tex_tb`` was written from the specification
-alone. It drives the packet stream as the shader core, the fill, tile load and
-flush streams as the L2 (reset together with the block), and takes the status
-stream. Every status word and every flush word is compared bit for bit with the
+alone. It drives the packet stream and takes the status stream as the shader
+core, and drives the fill, tile load and flush streams as the L2; both ends are
+reset with ``rst_n``, so a packet on offer when the reset comes is dropped. Every status word and every flush word is compared bit for bit with the
 model, each exactly once and in order, and every run ends by flushing the tile
 and comparing all 512 words. A port checker holds the handshakes to the
 specification in every cycle: the reset edges, ``pkt_ready`` low after each
 command, data held while valid and not ready, and kept while valid is low,
 ``fill_ready`` and ``tld_ready`` only while a command takes words, and
-``scan_out`` at 0.
+``scan_out`` at 0, and the environment's own rule that ``pkt_valid``,
+``sts_ready``, ``fill_valid``, ``tld_valid`` and ``tfl_ready`` are low while
+``rst_n`` is.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +37,9 @@ command, data held while valid and not ready, and kept while valid is low,
        below 1.0; gives the activity for power
    * - ``test=conflicts``
      - bank conflicts of every shape, cycles lost checked against
-       ``n - 1`` per pair, and batches that fill the staging file
+       ``n - 1`` per pair, batches that fill the staging file, and 200 pairs
+       alternating between banks 0 and 2 twice and banks 1 and 3 twice;
+       prints ``FIGURE alternate_pair_rate`` and fails below 1.000
    * - ``test=gaps``
      - gaps of 1 to 8 cycles between overlapping pairs
    * - ``test=commands``
@@ -45,11 +49,12 @@ command, data held while valid and not ready, and kept while valid is low,
      - random back-pressure on ``sts`` and ``tfl``, and a flush at one word a
        cycle with ready held high
    * - ``test=reset_traffic``
-     - reset in mid-traffic with ``pkt_valid`` held high, an access in the
-       first cycle after reset, and the state read back as 0 after reset
+     - reset in mid-traffic, an access in the first cycle after reset, and
+       the state read back as 0 after reset
    * - ``test=reset_l2``
-     - reset in mid-fill, mid-load and mid-flush, with the L2 model reset and
-       the shader core model not
+     - reset in mid-fill, mid-load and mid-flush, each with a pair waiting
+       behind the command, which the reset must drop: the run fails if it is
+       taken
    * - ``test=pixels``
      - every depth function, blend, fog, modulate, LOD 0 to 3, every texture
        size, wrap at the edges and coverage patterns
@@ -60,6 +65,14 @@ command, data held while valid and not ready, and kept while valid is low,
 
 The eleven runs take about 1.3 s together in Verilator and pass in the
 four-state simulator too.
+
+The checks for the reset of the shader core's ends and for the alternating
+stream were each seen to fail on a changed copy. With the testbench's shader
+core left offering a packet across the reset, ``test=reset_l2`` failed on the
+environment rule and on the pair that was taken after the reset. With the
+grant stage's idle banks given to its head pair only (a scratch copy of the
+aligner), the alternating stream ran at 0.512 pairs a cycle and
+``test=conflicts`` failed.
 
 Own checks
 ----------
@@ -181,8 +194,9 @@ Known weaknesses
   again with its own data in every cycle, which changes nothing except for a
   pixel write at the very edge a reset hits, and the specification leaves the
   fate of that pair open.
-* The testbench bounds the cycles lost under conflicts only from above, as
-  the specification does. A scheduler without run-ahead would pass it.
+* The testbench bounds the cycles lost under conflicts from above for every
+  shape, and from below only on the alternating stream of the specification;
+  how much run-ahead gains on other shapes is not checked.
 * After a reset in mid-traffic the testbench treats the pixels of pairs
   accepted in the last 160 cycles as unknown, so a pair written to a wrong
   pixel just before a reset goes unseen.
