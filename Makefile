@@ -27,6 +27,10 @@ cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/7_eco.gds
 
+# the place-and-route tool's own options and steps, which the layout scripts
+# take through flow/setup.tcl
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # a stage is redone when the content of its inputs changes: each has a sum
 # file that is rewritten only when the sums of its inputs differ
 define checksum
@@ -38,32 +42,32 @@ endef
 $(BUILD)/1_synth.sum: $(RTL) tools/synth.tcl $(SDC_FUNC) FORCE
 	$(call checksum,$^,$(PLATFORM_DIR) $(TOP) $(RTL) $(TOOL_VERSIONS))
 
-$(BUILD)/2_1_floorplan.sum: $(BUILD)/1_synth.v flow/setup.tcl flow/floorplan.tcl flow/scan.tcl FORCE
+$(BUILD)/2_1_floorplan.sum: $(BUILD)/1_synth.v flow/setup.tcl $(LAYOUT_HOOKS) flow/floorplan.tcl flow/scan.tcl FORCE
 	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
 
-$(BUILD)/2_3_pdn.sum: $(BUILD)/2_2_scan.odb flow/setup.tcl flow/pdn.tcl FORCE
+$(BUILD)/2_3_pdn.sum: $(BUILD)/2_2_scan.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/pdn.tcl FORCE
 	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
 
-$(BUILD)/3_1_global.sum: $(BUILD)/2_3_pdn.odb flow/setup.tcl flow/scan.tcl flow/global_place.tcl $(SDC_FUNC) FORCE
+$(BUILD)/3_1_global.sum: $(BUILD)/2_3_pdn.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/scan.tcl flow/global_place.tcl $(SDC_FUNC) FORCE
 	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
 
-$(BUILD)/3_place.sum: $(BUILD)/3_1_global.odb flow/setup.tcl flow/place.tcl $(SDC_FUNC) FORCE
+$(BUILD)/3_place.sum: $(BUILD)/3_1_global.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/place.tcl $(SDC_FUNC) FORCE
 	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
 
-$(BUILD)/4_cts.sum: $(BUILD)/3_place.odb flow/setup.tcl flow/clock.tcl flow/cts.tcl $(SDC_FUNC) FORCE
+$(BUILD)/4_cts.sum: $(BUILD)/3_place.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/clock.tcl flow/cts.tcl $(SDC_FUNC) FORCE
 	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
 
-$(BUILD)/5_1_grt.sum: $(BUILD)/4_cts.odb flow/setup.tcl flow/global_route.tcl $(SDC_FUNC) FORCE
+$(BUILD)/5_1_grt.sum: $(BUILD)/4_cts.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/global_route.tcl $(SDC_FUNC) FORCE
 	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
 
-$(BUILD)/5_2_route.sum: $(BUILD)/5_1_grt.odb flow/setup.tcl flow/route.tcl $(SDC_FUNC) FORCE
+$(BUILD)/5_2_route.sum: $(BUILD)/5_1_grt.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/route.tcl $(SDC_FUNC) FORCE
 	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
 
-$(BUILD)/6_final.sum: $(BUILD)/5_2_route.odb flow/setup.tcl flow/final.tcl $(SDC_FUNC) FORCE
+$(BUILD)/6_final.sum: $(BUILD)/5_2_route.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/final.tcl $(SDC_FUNC) FORCE
 	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
 
 # repairs on the routed database, rerouted in place
-$(BUILD)/7_eco.sum: $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/setup.tcl flow/eco.tcl $(SDC_FUNC) FORCE
+$(BUILD)/7_eco.sum: $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/setup.tcl $(LAYOUT_HOOKS) flow/eco.tcl $(SDC_FUNC) FORCE
 	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
 
 # a routed layout merged with the kit's cells in KLayout

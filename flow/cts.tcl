@@ -49,7 +49,7 @@ detailed_placement
 
 # the tree below the tap, lvt buffers only
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $tree_buffers -max_skew 20
+clock_tree_synthesis -buf_list $tree_buffers {*}[hook_options clock_tree]
 
 # each memory gets a leaf buffer of its own beside its clock pins, on the net
 # that feeds the nearest ungated leaf of the registers

@@ -26,7 +26,7 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 2 -hold_missed_only
+repair_timing -hold -hold_margin 2 {*}[hook_options hold_repair_missed_only]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
@@ -35,13 +35,14 @@ detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
-detailed_route -check_only -output_drc $reports/7_eco_drc.rpt
-set report [open $reports/7_eco_drc.rpt]
+set drc_report $reports/7_eco_drc.rpt
+run_hook route_check
+set report [open $drc_report]
 set violations [regexp -all -line {^violation type} [read $report]]
 close $report
 puts "eco: [expr {[logic_cells] - $cells_before}] cells added, $violations router violations"
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -exact
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}[hook_options extract_final]
 write_spef $build/7_eco.spef
 read_spef $build/7_eco.spef
 report_worst_slack -max -digits 1

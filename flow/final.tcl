@@ -6,7 +6,7 @@ set reports $build/reports
 file mkdir $reports
 
 # the extraction rules of ASAP7 have one model, which serves both corners
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -exact
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}[hook_options extract_final]
 write_spef $build/6_final.spef
 read_spef $build/6_final.spef
 
@@ -22,8 +22,8 @@ report_checks -path_delay min -scenes ff -group_path_count 20 -format end > $rep
 report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 >> $reports/6_hold_ff.rpt
 report_checks -path_group staging -path_delay max -scenes ss -digits 1 > $reports/6_staging.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_limits.rpt
-report_clock_min_period -scale_port_delays
-report_failing_paths -format tsv -file $reports/6_failing_paths.tsv
+report_clock_min_period {*}[hook_options clock_min_period]
+run_hook final_reports
 
 # sign-off holds the constant scan nets to their slew limits too
 unset_case_analysis [get_ports {scan_en test_mode}]

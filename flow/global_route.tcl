@@ -27,7 +27,7 @@ read_sdc $::env(FLOW_SDC)
 # in scan shift the tester drives rst_n straight into the synchronizer, whose
 # hold the functional mode leaves unchecked
 unset_path_exceptions -hold -from [get_ports rst_n]
-repair_timing -hold -hold_margin 5 -hold_missed_only
+repair_timing -hold -hold_margin 5 {*}[hook_options hold_repair_missed_only]
 read_sdc $::env(FLOW_SDC)
 detailed_placement
 check_placement -verbose

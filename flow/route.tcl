@@ -7,11 +7,13 @@ file mkdir $reports
 
 detailed_route -output_drc $reports/5_2_route_drc.rpt -verbose 1
 
-# repair on extracted wires, routed again round by round
+# repair on extracted wires, routed again round by round: a step of the tool's
+# own, which takes the hold margin, the extraction rules and the report below
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set_extraction_rules_file $platform/rcx_patterns.rules
-repair_routed_timing -hold_margin 5 -extract_args "-ext_model_file $platform/rcx_patterns.rules" \
-    -route_args "-output_drc $reports/5_2_route_drc.rpt"
+set hold_margin 5
+set extraction_rules $platform/rcx_patterns.rules
+set drc_report $reports/5_2_route_drc.rpt
+run_hook routed_repair
 
 # fillers only, no decaps, so that nothing new meets the routed wires; the taps stay
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
@@ -20,13 +22,14 @@ check_placement -verbose
 
 # ASAP7's technology LEF has no antenna rules, so this finds nothing by design
 check_antennas -report_file $reports/5_2_antenna.rpt
-detailed_route -check_only -output_drc $reports/5_2_route_drc.rpt
-set report [open $reports/5_2_route_drc.rpt]
+# the router checks the finished wires again, fillers included, into $drc_report
+run_hook route_check
+set report [open $drc_report]
 set violations [regexp -all -line {^violation type} [read $report]]
 close $report
 puts "route: $violations router violations"
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}[hook_options extract_for_timing]
 report_design_area
 report_worst_slack -max -digits 1
 report_tns -digits 1

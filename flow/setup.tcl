@@ -2,6 +2,28 @@ set platform $::env(FLOW_PLATFORM)
 set build $::env(FLOW_BUILD)
 set nldm $platform/lib/NLDM
 
+# Options and steps that only the place-and-route tool in use offers stand in a
+# hook file kept with that tool's settings, so that these scripts keep to
+# OpenROAD's commands. FLOW_TOOL_HOOKS names the file. It sets
+# hook_options(STEP) to the options that a step's command takes in addition,
+# and hook_step(STEP) to the script that a step of the tool's own runs. A step
+# of the tool's own without a script stops the stage.
+array set hook_options {}
+array set hook_step {}
+if {[info exists ::env(FLOW_TOOL_HOOKS)]} { source $::env(FLOW_TOOL_HOOKS) }
+
+proc hook_options {step} {
+    if {[info exists ::hook_options($step)]} { return $::hook_options($step) }
+    return {}
+}
+
+proc run_hook {step} {
+    if {![info exists ::hook_step($step)]} {
+        error "the step $step needs a script in the tool's hook file (FLOW_TOOL_HOOKS)"
+    }
+    uplevel #0 $::hook_step($step)
+}
+
 # technology and cells
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
