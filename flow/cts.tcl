@@ -81,7 +81,7 @@ report_clock_latency -scenes ff
 # kit's delay cells, with which it took a third fewer cells than with buffers
 repair_timing -setup
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -16,7 +16,7 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 
 # scan_en and test_mode are constants in both modes, and the repairs pass over
 # constant nets, so the scan_en tree is sized for slew with them lifted
@@ -27,7 +27,7 @@ read_sdc $::env(FLOW_SDC)
 # in scan shift the tester drives rst_n straight into the synchronizer, whose
 # hold the functional mode leaves unchecked
 unset_path_exceptions -hold -from [get_ports rst_n]
-repair_timing -hold -hold_margin 5 {*}[hook_options hold_repair_missed_only]
+repair_timing -hold -hold_margin $hold_margin {*}[hook_options hold_repair_missed_only]
 read_sdc $::env(FLOW_SDC)
 detailed_placement
 check_placement -verbose

@@ -10,7 +10,6 @@ detailed_route -output_drc $reports/5_2_route_drc.rpt -verbose 1
 # repair on extracted wires, routed again round by round: a step of the tool's
 # own, which takes the hold margin, the extraction rules and the report below
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set hold_margin 5
 set extraction_rules $platform/rcx_patterns.rules
 set drc_report $reports/5_2_route_drc.rpt
 run_hook routed_repair

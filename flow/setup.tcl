@@ -62,6 +62,11 @@ if {[file extension $design] eq ".odb"} {
 # wires
 source $platform/setRC.tcl
 
+# hold is repaired to this margin in ps at FF, at the tree, the global routes
+# and the extracted wires; a top reads hold inside a block a few ps worse than
+# the block alone, and the block keeps that margin for it
+set hold_margin 12
+
 # cells the repairs may not use
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFL* DFFASRHQN* DHL* DLL* DFFHQx4*}
 
