@@ -73,18 +73,19 @@ architecture get a row here too.
      - serious
      - Three-stage synchronizer. The second stage clears the ready registers
        and the third resets the logic.
-     - bench run with reset in mid-traffic with ``pkt_valid`` held high, and
-       an access in the first cycle after reset
+     - the port checker's ready check in every reset window, the bench run
+       with reset in mid-traffic, and an access in the first cycle after
+       reset
    * - R7
      - Reset during a tile load after 200 of 512 words. The L2 keeps
        offering word 200, and every later load, fill or flush is shifted.
      - serious
      - The L2 ends of the fill, tile load and flush streams must be reset
        with ``rst_n``. The shader core need not be, but sends the primitive
-       state again. Stated in the interface document and the integration
-       notes.
+       state again (the shader core's ends are reset too since R14). Stated
+       in the interface document and the integration notes.
      - bench run with reset in mid-fill, mid-load and mid-flush, the L2
-       model reset with the block and the shader core model not
+       model reset with the block
    * - R8
      - The status and flush output registers sit behind clock gates because
        they hold on back-pressure. An ICG adds 47 to 110 ps at SS, so these
