@@ -323,7 +323,7 @@ The block is about a third below its planned 51,000 cells. The filters and
 post units come to half their estimates, because every lerp is built as
 ``a * 256 + (b - a) * w + 128``, one 9x8 multiply, where the estimate assumed
 two 8x8 multiplies. With run-ahead and 24 entries, synthesis gives 37,200
-cells, and run s2 places 48,388 once scan, clock tree, hold and repair cells
+cells, and run s3 places 49,961 once scan, clock tree, hold and repair cells
 are in. No function was added or
 removed to move the count.
 
@@ -353,9 +353,16 @@ The tree is built with its wires estimated on M5. The SRAM clock pins are
 taken off the net before the tree is built, and each macro gets its own leaf
 buffer beside its pins afterwards. Hung on the leaf of the registers that feed
 it, 110 um away, bank 0 was clocked 170 ps late and hold repair added 8,600
-cells. In run s2 the insertion delay is 273 ps at SS and 168 ps at FF, the
-skew 28 ps and 16 ps, and every port register lies within 12.4 ps of the
+cells. In run s3 the insertion delay is 273 ps at SS and 169 ps at FF, the
+skew 28 ps and 18 ps, and every port register lies within 13.8 ps of the
 mean.
+
+Hold is repaired at FF to a margin of 12 ps over the 8 ps of uncertainty,
+after the tree, on the global routes and on the extracted wires. A top that
+times this block flat reads hold inside it a few ps worse than the block
+alone, and the margin leaves room for that. Run s2, repaired to 5 ps, met
+hold at sign-off by 4.5 ps; run s3 meets it by 8.6 ps, for 1,573 more placed
+cells.
 
 Port budgets count from the mean clock arrival at the registers. A north
 input arrives 450 ps after the edge and leaves 520 ps for the pin-to-register
@@ -398,7 +405,7 @@ Power
 The grid has followpin rails on M1 and M2, straps on M5 and M6 that also reach
 the SRAMs' M4 supply stripes, and straps on M8 and M9 that are the block's
 supply pins. M6 and M8 both run east to west, so straps on M7 join them. In
-run s2 the static drop is 2.75% of the supply (19.3 mV at TT), against the
+runs s2 and s3 the static drop is 2.75% of the supply (19.3 mV at TT), against the
 limit of 3%, at 67.1 mW of workload power. Signals route on M1 to M7, and over the macros on M5 to M7 only.
 
 The sign-off analysis adds 3.0 mW for each texel bank and 2.5 mW for each

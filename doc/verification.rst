@@ -169,7 +169,10 @@ Figures
      - Source
    * - pair rate, conflict-free workload
      - 1.000
-     - sign-off run s2, commit cf4bc72
+     - sign-off run s3, commit b45d11d
+   * - pair rate, alternating conflict stream
+     - 1.000
+     - sign-off run s3, commit b45d11d
    * - accept to tile write, conflict-free
      - 15 cycles
      - latency bench, commit 4df08c7
@@ -178,13 +181,13 @@ Figures
      - latency bench, commit 4df08c7
    * - line and branch coverage
      - 99.9%, 98.8%
-     - sign-off coverage check, commit 2057ee2
+     - sign-off coverage check, run s3, commit b45d11d
    * - mutants caught
      - 100% of all, 90% of control
-     - sign-off mutants check, commit 2057ee2
+     - sign-off mutants check, run s3, commit b45d11d
    * - scan chains shifted, lengths
      - 8 of 8, 1,069 to 1,070 flops
-     - scan check on run s2, commit cf4bc72
+     - scan check on run s3, commit b45d11d
 
 Known weaknesses
 ----------------
@@ -197,6 +200,9 @@ Known weaknesses
 * The testbench bounds the cycles lost under conflicts from above for every
   shape, and from below only on the alternating stream of the specification;
   how much run-ahead gains on other shapes is not checked.
+* The sign-off command's check of the registers against the RTL proves
+  26,000 of its 26,674 compare points, and rests the other 674 (write data
+  registers of the tile macros) on 20,000 random cycles, in runs s2 and s3.
 * After a reset in mid-traffic the testbench treats the pixels of pairs
   accepted in the last 160 cycles as unknown, so a pair written to a wrong
   pixel just before a reset goes unseen.
