@@ -17,7 +17,7 @@ LOGS := $(BUILD)/logs
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 .PHONY: all synth floorplan place cts route flow-ci equiv early check-floorplan staging-report staging-report-final check-clock latency ci function \
-	gds lef lib netlist spef sdc picture eco signoff signoff-run project-checks clean FORCE
+	gds lef lib netlist spef sdc picture eco signoff signoff-run project-checks check-views clean FORCE
 all: place check-floorplan staging-report
 
 synth: $(BUILD)/1_synth.v
@@ -120,7 +120,16 @@ signoff: gds lef lib netlist spef sdc picture
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG)
 
-project-checks: flow-ci check-floorplan staging-report staging-report-final check-clock latency equiv scan-sim reset-sim staging-netlist
+project-checks: flow-ci check-floorplan staging-report staging-report-final check-clock check-views latency equiv scan-sim reset-sim staging-netlist
+
+# the hand-off views against the layout and each other: LEF size and pins,
+# and each timing model's ports, voltage, clock insertion and delays at its corner
+check-views: check-clock $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib $(BUILD)/6_final.v $(BUILD)/6_final.def
+	python3 -B scripts/check_views.py --top $(TOP) --netlist $(BUILD)/6_final.v --def $(BUILD)/6_final.def \
+		--lef $(VIEWS)/$(TOP).lef --slow $(VIEWS)/$(TOP)_ss.lib --fast $(VIEWS)/$(TOP)_ff.lib \
+		--slow-kit $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+		--fast-kit $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib \
+		--clock-log $(LOGS)/check_clock_final.log
 
 # what every landing must pass
 ci: function

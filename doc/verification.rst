@@ -85,8 +85,8 @@ seen to fail with ``+limit=14``.
 Layout checks
 -------------
 
-Four scripts hold the layout to the plan. Each exits non-zero on a miss and
-was seen to fail on a changed input.
+Five scripts hold the layout and its views to the plan. Each exits non-zero
+on a miss and was seen to fail on a changed input.
 
 .. list-table::
    :header-rows: 1
@@ -115,6 +115,15 @@ was seen to fail on a changed input.
      - worst slack of the path group ``staging``, cell area and SLVT share of
        the staging file, and SLVT on at most 32% of the block's cells
      - a limit of 0.5% SLVT given through ``SLVT_LIMIT``
+   * - ``make check-views``
+     - the LEF abstract's class, its size against the die, a pin with a shape
+       for every port of the routed netlist with its direction, and the
+       supply pins; in each timing model the same ports, the kit's nominal
+       voltage for its corner, the mean clock insertion that ``check-clock``
+       measured at that corner inside its clock tree path range, and at FF
+       clock-to-output delays at most 0.85 of those at SS
+     - the SS model given as the FF one (103 rules failed), and an abstract
+       without the pin ``sts_valid``
 
 Gate-level checks
 -----------------
