@@ -32,10 +32,10 @@ Hand-off views
 ``make check-views`` reads the views back: the LEF against the die and the
 routed netlist's ports, and each Liberty view against its corner (ports,
 voltage, the clock insertion measured on the layout, and fast clock-to-output
-delays at 0.57 to 0.61 of the slow ones in run s3's build). A fast view
-written in one session with both corners loaded, with the fast scene named,
-also carried the fast delays (0.55 to 0.62 of the slow), so the views are
-written a corner a session only as a precaution. The views have not been
+delays at 0.57 to 0.61 of the slow ones on the layout of run s3). A fast view
+written from that layout in a scratch session with both corners loaded, with
+the fast scene named, also carried the fast delays (0.55 to 0.62 of the
+slow), so the views are written a corner a session only as a precaution. The views have not been
 read into a top and timed there.
 
 Clock and reset
