@@ -17,7 +17,7 @@ LOGS := $(BUILD)/logs
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 .PHONY: all synth floorplan place cts route flow-ci equiv early check-floorplan staging-report staging-report-final check-clock latency ci function \
-	gds lef lib netlist spef sdc picture eco signoff signoff-run project-checks check-views clean FORCE
+	gds lef lib netlist spef sdc picture eco signoff signoff-run project-checks check-views view-top clean FORCE
 all: place check-floorplan staging-report
 
 synth: $(BUILD)/1_synth.v
@@ -120,7 +120,7 @@ signoff: gds lef lib netlist spef sdc picture
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG)
 
-project-checks: flow-ci check-floorplan staging-report staging-report-final check-clock check-views latency equiv scan-sim reset-sim staging-netlist
+project-checks: flow-ci check-floorplan staging-report staging-report-final check-clock check-views view-top latency equiv scan-sim reset-sim staging-netlist
 
 # the hand-off views against the layout and each other: LEF size and pins,
 # and each timing model's ports, voltage, clock insertion and delays at its corner
@@ -130,6 +130,24 @@ check-views: check-clock $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(T
 		--slow-kit $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 		--fast-kit $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib \
 		--clock-log $(LOGS)/check_clock_final.log
+
+# the timing models read into a small top, its registers on every block pin,
+# and timed there: setup with the SS model, hold with the FF model; the pins
+# that may lie on no timed path are the unread packet bits, the reset, the
+# test controls held at 0 and the scan outputs, which are 0 in functional mode
+VIEW_TOP := build/checks/view_top
+VIEW_TOP_UNTIMED := 'pkt_data\[(9[6-9]|10[0-9]|11[0-3])\]' rst_n scan_en test_mode 'scan_out\[[0-7]\]'
+view-top: $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib scripts/view_top.py scripts/view_top.tcl
+	@mkdir -p $(VIEW_TOP)
+	python3 -B scripts/view_top.py --liberty $(VIEWS)/$(TOP)_ss.lib --cell $(TOP) --pins $(VIEW_TOP)/pins.txt \
+		--untimed $(VIEW_TOP_UNTIMED) > $(VIEW_TOP)/view_top.v
+	@status=0; for corner in SS FF; do \
+		lower=$$(echo $$corner | tr A-Z a-z); \
+		FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_CORNER=$$corner FLOW_VIEW=$(VIEWS)/$(TOP)_$$lower.lib FLOW_TOP=$(VIEW_TOP)/view_top.v \
+			FLOW_PINS=$(VIEW_TOP)/pins.txt sta -no_splash -exit scripts/view_top.tcl > $(VIEW_TOP)/$$lower.log 2>&1 || status=1; \
+		grep -h "^view_top" $(VIEW_TOP)/$$lower.log; \
+		grep -q "^view_top $$corner PASS" $(VIEW_TOP)/$$lower.log || status=1; \
+	done; exit $$status
 
 # what every landing must pass
 ci: function

@@ -35,8 +35,17 @@ voltage, the clock insertion measured on the layout, and fast clock-to-output
 delays at 0.57 to 0.61 of the slow ones on the layout of run s3). A fast view
 written from that layout in a scratch session with both corners loaded, with
 the fast scene named, also carried the fast delays (0.55 to 0.62 of the
-slow), so the views are written a corner a session only as a precaution. The views have not been
-read into a top and timed there.
+slow), so the views are written a corner a session only as a precaution.
+
+``make view-top`` reads the two Liberty views into a small top with a
+register on every block pin and times it with an ideal clock, which the timer
+takes as a top tree balanced with the block's registers. On the layout of
+run s3, setup at SS had 544.4 ps of slack and hold at FF 35.8 ps, over 353
+and 352 timed pins. With the top's registers clocked 168.6 ps after the
+block's own registers (the FF insertion counted a second time), hold missed
+by 132.8 ps at FF: a top's tree brings its registers to the clock arrival at
+the block's registers, which the views' clock tree path arcs give, and no
+later. The LEF has not been placed in a top floorplan.
 
 Clock and reset
 ---------------

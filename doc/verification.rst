@@ -85,7 +85,7 @@ seen to fail with ``+limit=14``.
 Layout checks
 -------------
 
-Five scripts hold the layout and its views to the plan. Each exits non-zero
+Six scripts hold the layout and its views to the plan. Each exits non-zero
 on a miss and was seen to fail on a changed input.
 
 .. list-table::
@@ -124,6 +124,16 @@ on a miss and was seen to fail on a changed input.
        clock-to-output delays at most 0.85 of those at SS
      - the SS model given as the FF one (103 rules failed), and an abstract
        without the pin ``sts_valid``
+   * - ``make view-top``
+     - the two timing models read into a small top with a register of the
+       kit on every block pin, timed with an ideal clock (which the timer
+       takes as balanced with the block's registers), setup with the SS
+       model and hold with the FF model, 5% OCV and the sign-off's
+       uncertainty: no negative slack, and a timed path through every block
+       pin but the unread packet bits, the reset, the test controls and the
+       scan outputs
+     - the top's registers clocked 168.6 ps late (hold -132.8 ps at FF), and
+       the scan outputs before they were allowed
 
 Gate-level checks
 -----------------
