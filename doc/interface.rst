@@ -529,7 +529,8 @@ block accepts one pair each cycle.
 Under bank conflicts, the block reads words for up to two pairs behind the
 oldest unread one from the banks that the older pairs leave idle in a cycle,
 as far as free staging entries allow, so the loss of a pair counts only what
-is left for it to read, and it shrinks as the staging depth grows. One stream
+is left for it to read, and more staging entries let it read further ahead
+(the design plan, Staging file sizing, gives measured losses). One stream
 is specified: pairs that alternate between asking banks 0 and 2 for two
 different words each and asking banks 1 and 3 for two different words each,
 offered back to back with no word shared between neighbours (for instance
