@@ -84,10 +84,9 @@ and is an estimate; the kit has no antenna rules.
 
 The sign-off DRC check runs the deck on 45 of the die's 224 windows, drawn
 by a seed. On the same layout (the DEF of b45d11d, rebuilt in the working
-repository), ``signoff run --only drc --seed N`` ran for seeds 2 to 11, and
-each passed 3 of 3 items with no judged marker (between 32,857 and 35,885
-markers of the rules that stock blocks break too). The draws overlap: by the
-windows' extents, the eleven draws together cover about 130 distinct places
-of the 224, so about 90 windows have never been checked. The sign-off rtl check proved 26,000 of its 26,674
-compare points and rested the other 674 (tile write data registers) on
-20,000 random cycles.
+repository), ``signoff run --only drc --seed N`` ran for seeds 2 to 19, and
+each passed 3 of 3 items with no judged marker (between 32,857 and 36,091
+markers of the rules that stock blocks break too). The draws overlap.
+Counted from the windows' extents, where two windows may fall on one count,
+the nineteen draws cover at least 139 distinct windows of the 224; the others
+have not been checked.
