@@ -80,3 +80,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_pair_rate"
 min = 1.0
+
+# outline frozen at RTL freeze: 52% utilization in a 4:1 strip, die 276.102 x 72.36 um
+[[goal]]
+figure = "die_area_um2"
+max = 19978.75
