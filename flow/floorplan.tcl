@@ -16,26 +16,30 @@ foreach inst [$block getInsts] {
     }
 }
 
+# the outline was derived at RTL freeze from 52% utilization of the
+# synthesized cells and macros in a 4:1 strip, and is now fixed, so that a
+# change of synthesis or tool version does not move it; the derivation is
+# still printed beside it
 set utilization 0.52
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set row_height 0.27
 set site_width 0.054
-set core_height [expr {ceil(sqrt($core_area / 4.0) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%%" \
-    $cell_area $macro_area $core_width $core_height \
-    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+set derived_area [expr {($cell_area + $macro_area) / $utilization}]
+set derived_height [expr {ceil(sqrt($derived_area / 4.0) / $row_height) * $row_height}]
+set derived_width [expr {ceil($derived_area / $derived_height / $site_width) * $site_width}]
 
-# the margin is a multiple of the row height and of the M4 pitch, so that
-# macros flush with the core edge have their pins on track
-set margin 2.16
-set core_lx $margin
-set core_ly $margin
-set core_ux [expr {$margin + $core_width}]
-set core_uy [expr {$margin + $core_height}]
-initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 [expr {$core_ux + $margin}] [expr {$core_uy + $margin}]] \
-    -core_area [list $core_lx $core_ly $core_ux $core_uy]
+# frozen outline: die 276.102 x 72.36 um, core 271.782 x 68.04 um; the
+# margin is a multiple of the row height and of the M4 pitch, so that macros
+# flush with the core edge have their pins on track
+set die_box {0 0 276.102 72.36}
+set core_box {2.16 2.16 273.942 70.2}
+lassign $core_box core_lx core_ly core_ux core_uy
+set margin $core_lx
+set core_width [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, frozen core %.3f x %.3f um at utilization %.1f%%, derived from 52%% %.3f x %.3f um" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $derived_width $derived_height]
+initialize_floorplan -site asap7sc7p5t -die_area $die_box -core_area $core_box
 source $platform/openRoad/make_tracks.tcl
 
 # M1 holds only the cells' pins

@@ -119,16 +119,20 @@ foreach bterm [$block getBTerms] {
 }
 check [expr {[llength $high_pins] == 0}] "pin layers, wrong: [lsort -unique $high_pins]"
 
-# outline frozen at RTL freeze
-set frozen_die {276.102 72.36}
-set frozen_core {271.782 68.04}
-set die_size [list [microns [$die dx]] [microns [$die dy]]]
-set core_size [list [microns [$core dx]] [microns [$core dy]]]
+# outline frozen at RTL freeze: the die and core boxes themselves, so that a
+# box of the right size in the wrong place fails too
+set frozen_die {0 0 276.102 72.36}
+set frozen_core {2.16 2.16 273.942 70.2}
+proc box_microns {box} { list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] }
+set die_box [box_microns $die]
+set core_box [box_microns $core]
 set outline_kept 1
-foreach size [concat $die_size $core_size] frozen [concat $frozen_die $frozen_core] {
-    if {abs($size - $frozen) > 0.001} { set outline_kept 0 }
+foreach value [concat $die_box $core_box] frozen [concat $frozen_die $frozen_core] {
+    if {abs($value - $frozen) > 0.0005} { set outline_kept 0 }
 }
-check $outline_kept "outline die [join $die_size { x }] core [join $core_size { x }] um, frozen die [join $frozen_die { x }] core [join $frozen_core { x }]"
+check $outline_kept "outline die ($die_box) core ($core_box) um, frozen die ($frozen_die) core ($frozen_core)"
+set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
+check [expr {$die_area <= 19978.75}] [format "die area %.2f um2, at most 19,978.75" $die_area]
 
 if {$stage eq "floorplan"} {
     # utilization of the synthesized cells and the macros, without taps
