@@ -1,6 +1,7 @@
 set corners {SS FF}
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clock.tcl
+source [file dirname [info script]]/scan.tcl
 read_sdc $::env(FLOW_SDC)
 
 set block [ord::get_db_block]
@@ -69,6 +70,8 @@ dict for {name pins} $memories {
     puts "cts: $name clocked by [get_name $buffer] from [$parent getName]"
 }
 detailed_placement
+
+restitch_scan_chains
 
 # port budgets follow the tree from here on
 set ::clock_tree_built 1

@@ -129,3 +129,70 @@ proc stitch_scan_chains {} {
         puts "scan: chain $index has [llength $order] flops"
     }
 }
+
+# the flops of one chain in order from its scan_in port, through the buffers
+# that repairs put on the way
+proc chain_flops {block index} {
+    set flops {}
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    while {1} {
+        set next {}
+        set nets [list $net]
+        while {[llength $nets] > 0} {
+            set nets [lassign $nets current]
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                    lappend next $inst
+                } elseif {[regexp {^BUF} $master]} {
+                    lappend nets [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        if {[llength $next] != 1} break
+        set inst [lindex $next 0]
+        lappend flops $inst
+        set net [[$inst findITerm QN] getNet]
+    }
+    return $flops
+}
+
+# Once the tree stands, each chain is restitched so that flops on one leaf
+# of the tree follow each other. Shift paths between leaves see the skew and
+# the derate of the branches below their common point, and before this step
+# they took most of the hold buffers. The chains keep their flops, and the
+# leaves follow each other in the order that the chain first reached them.
+proc restitch_scan_chains {} {
+    set block [ord::get_db_block]
+    set moved_total 0
+    for {set index 0} {$index < $::scan_chains} {incr index} {
+        set flops [chain_flops $block $index]
+        set gate [$block findInst "scan_out_gate_$index"]
+        set last_net [[[lindex $flops end] findITerm QN] getNet]
+        if {[[$gate findITerm A] getNet] ne $last_net} {
+            error "chain $index does not end at scan_out_gate_$index"
+        }
+
+        set leaves {}
+        foreach inst $flops { dict lappend leaves [[$inst findITerm CLK] getNet] $inst }
+        set order [concat {*}[dict values $leaves]]
+
+        set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+        set moved 0
+        foreach inst $order old $flops {
+            if {$inst ne $old} { incr moved }
+            set scan_input [$inst findITerm SI]
+            set old_net [$scan_input getNet]
+            $scan_input disconnect
+            if {$old_net ne "NULL"} { remove_unloaded $old_net }
+            $scan_input connect $previous
+            set previous [[$inst findITerm QN] getNet]
+        }
+        [$gate findITerm A] disconnect
+        [$gate findITerm A] connect $previous
+        incr moved_total $moved
+        puts "scan: chain $index restitched over [dict size $leaves] clock leaves, [llength $order] flops, $moved moved"
+    }
+}
