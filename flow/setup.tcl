@@ -62,6 +62,14 @@ if {[file extension $design] eq ".odb"} {
 # wires
 source $platform/setRC.tcl
 
+# The technology LEF gives the cuts no resistance, so extraction took the vias
+# as shorts and read hold 3 to 4 ps better than sign-off on clock leaves. The
+# cuts take the kit's values in ohms, those that the estimates above use, with
+# V9 as V8.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+
 # hold is repaired to this margin in ps at FF, at the tree, the global routes
 # and the extracted wires; a top reads hold inside a block a few ps worse than
 # the block alone, and the block keeps that margin for it
