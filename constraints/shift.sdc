@@ -5,8 +5,9 @@ create_clock -name gpu_clk -period 10000 [get_ports gpu_clk]
 set_clock_uncertainty -setup 30 [get_clocks gpu_clk]
 set_clock_uncertainty -hold 8 [get_clocks gpu_clk]
 
-# scan shift with the reset synchronizer bypassed
-set_case_analysis 1 [get_ports scan_en]
+# scan test with the reset synchronizer bypassed; scan_en is left free, so that
+# shift, the first capture after it and the scan_en tree to the flops and the
+# clock gates are all timed
 set_case_analysis 1 [get_ports test_mode]
 
 # on-chip variation
@@ -49,5 +50,10 @@ set_output_delay {*}$outside -min 0 $edge_outputs
 set scan_inputs [get_ports {rst_n scan_in[*]}]
 set_input_delay {*}$outside -max 5000 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
+
+# scan_en changes within a quarter period of the clock, since it also passes
+# straight through the gates in front of scan_out
+set_input_delay {*}$outside -max 2500 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_output_delay {*}$outside -max 5000 $west_outputs
 set_output_delay {*}$outside -min 0 $west_outputs

@@ -1,7 +1,7 @@
 set corners {SS FF}
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_sdc -mode func $::env(FLOW_SDC)
 
 # signals stay on M2 to M7 as the floorplan set them; the memories obstruct M1
 # to M4, so only M5 to M7 pass over them; global_route stops with an error
@@ -18,17 +18,26 @@ repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 
-# scan_en and test_mode are constants in both modes, and the repairs pass over
-# constant nets, so the scan_en tree is sized for slew with them lifted
+# scan_en and test_mode are constants in the functional mode, and the repairs
+# pass over constant nets, so the scan_en tree is sized for slew with them lifted
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10
 read_sdc $::env(FLOW_SDC)
 
-# in scan shift the tester drives rst_n straight into the synchronizer, whose
-# hold the functional mode leaves unchecked
-unset_path_exceptions -hold -from [get_ports rst_n]
-repair_timing -hold -hold_margin $hold_margin {*}[hook_options hold_repair_missed_only]
-read_sdc $::env(FLOW_SDC)
+# the shift mode leaves scan_en free and drives rst_n straight into the
+# bypassed synchronizer, so those paths get their hold repair in scenes of
+# that mode
+read_sdc -mode shift [file join [file dirname $::env(FLOW_SDC)] shift.sdc]
+foreach corner {SS FF} {
+    set libraries [lmap library [get_libs *] {
+        set name [get_name $library]
+        if {[string match *_${corner}_* $name] || [string match fake* $name]} { set name } else continue
+    }]
+    define_scene shift_[string tolower $corner] -mode shift -liberty $libraries
+}
+estimate_parasitics -global_routing
+report_worst_slack -min -digits 1
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_iterations 100 -verbose
