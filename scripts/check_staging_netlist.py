@@ -9,6 +9,13 @@ from netlist import NetlistError, read_lef_classes, read_liberty, read_netlist
 LATCH_NAME = re.compile(r"^(DHL|DLL)x")
 MACRO_NAME = re.compile(r"^(fakeram|fakeregfile)")
 MACRO_CLASSES = ("BLOCK", "RING", "PAD", "COVER")
+THRESHOLD = re.compile(r"_(SL|L|R)$")
+FLAVOURS = {"L": "lvt", "SL": "slvt", "R": "rvt"}
+
+# a delay cell for hold counts as a buffer
+COMBINATIONAL = ("logic", "buffer", "inverter", "tie")
+CLASSES = ("flop", "latch", "macro", "clock_gate") + tuple(
+    f"{kind}_{flavour}" for kind in COMBINATIONAL for flavour in ("lvt", "slvt")) + ("physical",)
 
 
 def classify(cell, cells, classes):
@@ -23,7 +30,20 @@ def classify(cell, cells, classes):
     if liberty and liberty.kind == "flop":
         return "flop"
     if liberty:
-        return "combinational"
+        outputs = [pin for pin, direction in liberty.pins.items() if direction == "output"]
+        if not outputs:
+            return "physical"
+        inputs = [pin for pin, direction in liberty.pins.items() if direction == "input"]
+        function = liberty.functions.get(outputs[0], "").replace(" ", "").strip("()")
+        kind = "logic"
+        if len(outputs) == 1 and len(inputs) == 1 and function == inputs[0]:
+            kind = "buffer"
+        elif len(outputs) == 1 and len(inputs) == 1 and function in (f"!{inputs[0]}", f"{inputs[0]}'"):
+            kind = "inverter"
+        elif not inputs and function in ("0", "1"):
+            kind = "tie"
+        flavour = THRESHOLD.search(cell)
+        return f"{kind}_{FLAVOURS[flavour.group(1)] if flavour else 'unknown_vt'}"
     if lef:
         return "physical"
     return None
@@ -42,15 +62,16 @@ def check(path, prefix, cells, classes, listing):
 
     print(f"staging_netlist {path}")
     print(f"staging_instances {len(members)}")
-    print(f"staging_flops {len(groups['flop'])}")
-    print(f"staging_clock_gates {len(groups['clock_gate'])}")
-    print(f"staging_latches {len(groups['latch'])}")
-    print(f"staging_macros {len(groups['macro'])}")
+    extra = sorted(kind for kind in groups if kind and kind not in CLASSES)
+    for kind in CLASSES + tuple(extra):
+        print(f"staging_class {kind} {len(groups[kind])}")
 
     failures = []
     if not members:
         failures.append(f"no instance named {prefix}.*")
     for kind in ("latch", "macro"):
+        if groups[kind]:
+            failures.append(f"{kind} cells under {prefix}: {len(groups[kind])}")
         for instance in groups[kind][:10]:
             failures.append(f"{kind} {instance.name} ({instance.cell})")
     unknown = sorted({instance.cell for instance in groups[None]})
@@ -82,7 +103,7 @@ def main():
 
     if not all(results):
         sys.exit(1)
-    print("staging_netlist PASS")
+    print(f"staging_netlist PASS: no latch and no macro under {options.prefix} in {len(results)} netlists")
 
 
 if __name__ == "__main__":

@@ -15,7 +15,42 @@ if {[llength $paths] == 0} {
     puts "staging report: no timed path in group staging"
     exit 1
 }
-set slack [get_property [lindex $paths 0] slack]
+set path [lindex $paths 0]
+set slack [get_property $path slack]
+puts "staging_corner $corners"
+puts "staging_input $::env(FLOW_INPUT)"
+puts "staging_parasitics [expr {[info exists ::env(FLOW_PARASITICS)] ? $::env(FLOW_PARASITICS) : "placement estimate"}]"
+
+# worst read path, where an input pin takes the delay of the net before it
+# and an output pin that of its cell
+set start [get_property $path startpoint]
+puts "staging_path_startpoint [get_full_name $start]"
+puts "staging_path_endpoint [get_full_name [get_property $path endpoint]]"
+set stages {}
+foreach point [get_property $path points] {
+    lappend stages [list [get_property $point pin] [get_property $point arrival]]
+}
+
+# the ideal clock before the tree reaches the launching register at its edge,
+# whereas the arrival at its clock pin would read the unbuffered clock net
+# (read after the stages, because a new search frees the path found above)
+set previous 0.0
+if {[info exists ::clock_tree_built]} {
+    set launch_pin [get_pins -of_objects [get_cells -of_objects $start] -filter "is_register_clock == 1"]
+    set previous [get_property $launch_pin arrival_max_rise]
+}
+puts [format "staging_path_launch_clock_ps %.1f" $previous]
+foreach stage $stages {
+    lassign $stage pin arrival
+    set kind [expr {[get_property $pin direction] eq "output" ? "cell" : "net"}]
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    puts [format "path_stage %s %s %s %.1f %.1f" $kind [get_full_name $pin] $cell [expr {$arrival - $previous}] $arrival]
+    set previous $arrival
+}
+puts [format "staging_path_arrival_ps %.1f" $previous]
+puts [format "staging_path_required_ps %.1f" [expr {$previous + $slack}]]
+
+report_checks -path_group staging -path_delay max -fields {input_pins slew cap fanout} -digits 1
 
 # cell area by unit and flavour
 set block [ord::get_db_block]
