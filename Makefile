@@ -16,8 +16,8 @@ BUILD := build/flow
 LOGS := $(BUILD)/logs
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: all synth floorplan place cts route flow-ci equiv early check-floorplan staging-report staging-report-final check-clock latency ci function \
-	gds lef lib netlist spef sdc picture eco signoff signoff-run project-checks check-views view-top clean FORCE
+.PHONY: all synth floorplan place cts route hold-cells check-scan-enable flow-ci equiv early check-floorplan staging-report staging-report-final check-clock latency ci function \
+	gds lef lib netlist spef sdc picture placement-picture pin-table handoff views eco signoff signoff-run project-checks check-views view-top clean FORCE
 all: place check-floorplan staging-report
 
 synth: $(BUILD)/1_synth.v
@@ -54,10 +54,10 @@ $(BUILD)/3_1_global.sum: $(BUILD)/2_3_pdn.odb flow/setup.tcl $(LAYOUT_HOOKS) flo
 $(BUILD)/3_place.sum: $(BUILD)/3_1_global.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/place.tcl $(SDC_FUNC) FORCE
 	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
 
-$(BUILD)/4_cts.sum: $(BUILD)/3_place.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/clock.tcl flow/cts.tcl $(SDC_FUNC) FORCE
+$(BUILD)/4_cts.sum: $(BUILD)/3_place.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/clock.tcl flow/scan.tcl flow/cts.tcl $(SDC_FUNC) FORCE
 	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
 
-$(BUILD)/5_1_grt.sum: $(BUILD)/4_cts.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/global_route.tcl $(SDC_FUNC) FORCE
+$(BUILD)/5_1_grt.sum: $(BUILD)/4_cts.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/global_route.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
 	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
 
 $(BUILD)/5_2_route.sum: $(BUILD)/5_1_grt.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/route.tcl $(SDC_FUNC) FORCE
@@ -85,6 +85,12 @@ $(BUILD)/reports/6_final.png: $(BUILD)/6_final.def flow/picture.tcl
 	@mkdir -p $(@D)
 	$(call run_logged,QT_QPA_PLATFORM=offscreen FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_DEF=$< FLOW_PICTURE=$@ openroad -no_init -exit flow/picture.tcl,$(LOGS)/6_final_picture.log)
 
+# the final placement with a color for each unit, drawn in KLayout
+placement-picture: $(BUILD)/reports/placement.png
+$(BUILD)/reports/placement.png: $(BUILD)/6_final.def scripts/placement_picture.py
+	@mkdir -p $(@D)
+	$(call run_logged,python3 -B scripts/placement_picture.py --platform $(PLATFORM_DIR) --def $< --out $@,$(LOGS)/placement_picture.log)
+
 # hand-off views
 VIEWS := $(BUILD)/views
 gds: $(BUILD)/6_final.gds
@@ -94,9 +100,9 @@ netlist: $(BUILD)/6_final.v
 spef: $(BUILD)/6_final.spef
 sdc: $(VIEWS)/func.sdc $(VIEWS)/shift.sdc
 
-$(VIEWS)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# the pin table of the integration notes, from the LEF abstract
+pin-table: $(VIEWS)/$(TOP).lef scripts/pin_table.py
+	python3 -B scripts/pin_table.py --lef $< --macro $(TOP) --out doc/pins.rst
 
 # the timing models take no driving cell at the inputs, because it would count
 # into every arc that starts at a port
@@ -120,7 +126,34 @@ signoff: gds lef lib netlist spef sdc picture
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG)
 
-project-checks: flow-ci check-floorplan staging-report staging-report-final check-clock check-views view-top latency equiv scan-sim reset-sim staging-netlist
+project-checks: flow-ci check-floorplan staging-report staging-report-final check-clock check-scan-enable check-views view-top latency equiv scan-sim reset-sim staging-netlist
+
+# the staging-file report of the hand-off, from the logs of staging-report-final
+# and staging-netlist as they stand; RUN names the run in its title
+.PHONY: staging-file-report
+staging-file-report:
+	python3 -B scripts/staging_file_report.py --timing $(LOGS)/staging_report_final.log --netlist-check $(CHECKS)/staging_netlist.log \
+		$(if $(RUN),--run $(RUN)) --output $(BUILD)/reports/staging_file_report.rst
+
+# the views that integration receives, from the layout that make signoff
+# builds; RUN names the run in runs/runs.csv, and RELEASE=1 needs a clean tree
+HANDOFF := build/handoff
+handoff: gds lef lib netlist spef sdc staging-report-final staging-netlist
+	@test -n "$(RUN)" || { echo "name the run that made the layout: make handoff RUN=NAME"; exit 1; }
+	$(MAKE) staging-file-report RUN=$(RUN)
+	python3 -B scripts/handoff.py --out $(HANDOFF) --run $(RUN) $(if $(RELEASE),--clean) \
+		--note "The kit's extraction rules have one model, so both SPEF files hold one extraction." \
+		$(BUILD)/6_final.gds=$(TOP).gds $(VIEWS)/$(TOP).lef=$(TOP).lef \
+		$(VIEWS)/$(TOP)_ss.lib=$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib=$(TOP)_ff.lib \
+		$(BUILD)/6_final.v=$(TOP).v $(BUILD)/6_final.spef=$(TOP)_ss.spef $(BUILD)/6_final.spef=$(TOP)_ff.spef \
+		$(VIEWS)/func.sdc=$(TOP)_func.sdc $(VIEWS)/shift.sdc=$(TOP)_shift.sdc \
+		runs/runs.csv=runs.csv $(BUILD)/reports/staging_file_report.rst=staging_file_report.rst
+
+# the committed views of a release, copied from the layout just built; each
+# whole sign-off run holds them to the layout that it judges
+views: lef lib
+	@mkdir -p views
+	cp $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib views/
 
 # the hand-off views against the layout and each other: LEF size and pins,
 # and each timing model's ports, voltage, clock insertion and delays at its corner

@@ -45,3 +45,12 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in test mode the synchronizer is bypassed and the tester drives reset directly"
+
+[[fault]]
+name = "staging_latch"
+patch = "signoff/faults/staging_latch.patch"
+build = "make synth"
+command = "make staging-netlist"
+says = "latch cells under u_staging"
+release = true
+needs = ["build/flow/6_final.v", "build/flow/1_synth.v"]
