@@ -42,3 +42,27 @@ stitching script. Synthesis had dropped the spare copies of ``sts_data[15:11]``
 their power-up value; the RTL now keeps no register there. Bits 113:96 of a
 packet are used by no format and are listed as unread inputs with that
 reason. The run was not recorded, so ``runs/signoff.csv`` had no row yet.
+
+Staging report
+--------------
+
+The staging report was not taken on this layout. Commit 2057ee2 holds the
+layout scripts only up to placement; the clock tree, routing and GDS scripts
+that made the routed layout of s1 were committed later, with changes (the
+scan_out gate among them), so that layout cannot be rebuilt from its commit.
+The placement of 2057ee2 was rebuilt from a clean clone with its own
+``make place staging-report`` and is recorded as run s1r:
+
+.. code-block:: text
+
+   worst slack max -14.1
+   tns max -27.3
+   staging_worst_slack_ps 92.2
+   staging_cell_area_um2 1436.2
+   staging_cells 7724
+   staging_slvt_pct 0.0
+   design_cells 40280
+   design_slvt_pct 3.7
+
+These are placement figures, before the clock tree, and are not comparable
+with the routed figures of s2 and later.
