@@ -17,7 +17,7 @@ LOGS := $(BUILD)/logs
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 .PHONY: all synth floorplan place cts route hold-cells check-scan-enable flow-ci equiv early check-floorplan staging-report staging-report-final check-clock latency ci function \
-	gds lef lib netlist spef sdc picture placement-picture pin-table handoff views eco signoff signoff-run project-checks check-views view-top clean FORCE
+	gds lef lib netlist spef sdc picture placement-picture pin-table handoff views equiv-final eco signoff signoff-run project-checks check-views view-top clean FORCE
 all: place check-floorplan staging-report
 
 synth: $(BUILD)/1_synth.v
@@ -126,7 +126,11 @@ signoff: gds lef lib netlist spef sdc picture
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG)
 
-project-checks: flow-ci check-floorplan staging-report staging-report-final check-clock check-scan-enable check-views view-top latency equiv scan-sim reset-sim staging-netlist
+project-checks: flow-ci check-floorplan staging-report staging-report-final check-clock check-scan-enable check-views view-top latency equiv equiv-final scan-sim reset-sim staging-netlist
+
+# the equivalence step on the final netlist, with its hold cells and tree
+equiv-final:
+	$(MAKE) equiv EQUIV_STAGE=6_final
 
 # the staging-file report of the hand-off, from the logs of staging-report-final
 # and staging-netlist as they stand; RUN names the run in its title
