@@ -33,6 +33,7 @@
   "bench": {
     "top": "zevio_tex_tb",
     "files": [
+      "tb/tex_activity_pkg.sv",
       "model/tex_model_pkg.sv",
       "tb/tex_bench_pkg.sv",
       "tb/tex_test_pkg.sv",

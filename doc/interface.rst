@@ -490,8 +490,10 @@ Where requests meet
      - Outcome
    * - Two texels of one pair in one bank word, or in a word that the
        previous pair also read
-     - The word is read once and shared. Results are as if every texel were
-       read alone.
+     - Results are as if every texel were read alone. Within a pair the
+       word is read once and shared. Between pairs it is shared when the two
+       were accepted in consecutive cycles (Macro activity gives the other
+       cases).
    * - Two different words of one bank wanted in one cycle
      - Results are unchanged. The packet stream loses at most ``n - 1``
        cycles for a pair, where ``n`` is the largest number of different
@@ -536,6 +538,54 @@ different words each and asking banks 1 and 3 for two different words each,
 offered back to back with no word shared between neighbours (for instance
 base columns 0 and 4, then 2 and 6, on one even row), are accepted at one pair
 each cycle.
+
+Macro activity
+--------------
+
+The texel buffer is held in four single-port macros, one per bank, and the
+tile in four macros with one read and one write port, a color and a depth
+macro for each lane. A macro is enabled only in a cycle in which it makes
+one of the accesses below, each of one word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Macro
+     - Reads
+     - Writes
+   * - Texel bank ``b``
+     - each texel word in bank ``b`` that a pair does not share with the
+       pair before it
+     - each fill word with ``a[1:0] = b``
+   * - Color macro of lane ``l``
+     - each covered pixel of lane ``l``, and 128 words in every flush
+     - each covered pixel of lane ``l`` that passes the depth test, and
+       128 words in every load and every clear
+   * - Depth macro of lane ``l``
+     - each covered pixel of lane ``l``, and 128 words in every flush
+     - each covered pixel of lane ``l`` that passes the depth test with
+       ``depth_write`` set, and 128 words in every load and every clear
+
+A covered pixel reads both of its lane's macros whether or not it is
+textured, blended or depth tested. A pair reads each of its texel words
+(Throughput) once. A word that the pair before it also read is shared and not
+read again when the two pairs were accepted in consecutive cycles. It is read
+again when a state packet, a fill command, a tile command or a reset came
+between the two pairs. In other cases, such as an idle cycle or a malformed
+packet between them, the word may be read again or shared, depending on
+internal timing. A word of a pair further back is always read again. So the
+reads of each bank over a stream lie between the count that shares every such
+word and the count that shares only those of pairs accepted back to back. Both
+counts are the same when no word repeats from one pair to the next except
+between pairs accepted back to back.
+
+No macro is enabled while the block is idle. Every access of a load, flush
+or clear, and of the packets accepted before it, takes place at or before the
+edge that transfers the command's status word. No access takes place after the
+first edge at which the logic is reset (Reset) until a packet is accepted
+after the reset. The accesses of a packet that a reset catches in flight may
+be made in part or not at all.
 
 Reset
 -----

@@ -74,6 +74,48 @@ grant stage's idle banks given to its head pair only (a scratch copy of the
 aligner), the alternating stream ran at 0.512 pairs a cycle and
 ``test=conflicts`` failed.
 
+Macro activity
+~~~~~~~~~~~~~~
+
+The testbench also counts the cycles in which each texel bank and each tile
+macro is enabled, reads and writes apart, and holds them to the Macro activity
+section of the interface specification. The macro models count their own
+enabled cycles into a package that they share with the testbench
+(``tb/tex_activity_pkg.sv``), each under its instance path. No reference into
+the design is needed, so the check runs unchanged on the flat netlists of the
+gate-level runs. The testbench finds each macro by its unit's name in the path
+(``u_bank0`` to ``u_bank3``, ``u_color0``, ``u_depth0``, ``u_color1``,
+``u_depth1``), and fails when one is missing or found twice.
+
+For every packet taken, the reference model adds the accesses that it causes,
+as the fewest and the most for each macro, reads and writes apart. The counts
+are compared in windows. A window closes at the edge that transfers the status
+word of a load, flush or clear when no packet has been taken after the
+command, and then in every cycle until the next packet is taken. Windows also
+close at every reset and in each cycle after it until a packet is taken. An
+idle window must show no access at all, so a macro that is enabled while idle
+fails in the first such cycle. The other windows are exact except in three
+cases: texel reads where a pair shares words with a pair that was not taken in
+the cycle before it, tile writes of a pixel whose stored depth is unknown, and
+all that a reset catches in flight, which may have made none or all of its
+accesses. Each run prints its number of windows, how many were exact and how
+many idle, and its totals, with their range where the count is not exact.
+
+The check was seen to fail on three changed copies of the RTL, each in every
+one of the eleven runs. With ``u_bank1`` enabled in every cycle,
+``test=workload`` found 2,231 reads of that bank in a window where exactly 704
+were due. With the write enable of ``u_color1`` held at 1, every run failed in
+the first cycle after its first reset. With the aligner's history cleared in
+every cycle, so that no word is shared between pairs, every run failed on a
+bank read more often than the most allowed (``test=workload``: 886 reads of
+``u_bank0`` against 703 to 860).
+
+The two control mutants of the sign-off command's mutants check that no port
+showed are now caught: ``read || write`` stuck at 1 in the enable of
+``u_bank1``, and the write enable of ``u_color1`` stuck at 1. Both fail
+``test=workload``, which brings the control draw to 20 of 20 (two more are set
+aside by the command as changing only a RAM's idle pins or scan mode).
+
 Own checks
 ----------
 
@@ -211,11 +253,13 @@ Figures
 Known weaknesses
 ----------------
 
-* Two mutants survive. One keeps a texel bank enabled while idle, which only
-  repeats a read whose data nothing takes. The other writes the last tile word
-  again with its own data in every cycle, which changes nothing except for a
-  pixel write at the very edge a reset hits, and the specification leaves the
-  fate of that pair open.
+* Macro activity is exact only where the specification makes it so. Texel
+  reads are held to a range where a pair shares words with a pair that was not
+  taken in the cycle before it, tile writes where the stored depth is unknown,
+  and every count of what a reset catches in flight. An access too many or too
+  few inside such a range goes unseen unless it falls in an idle cycle. The
+  widest range in a run without resets is that of the bank reads of
+  ``test=backpressure``, 363 to 492 over the run, with 492 seen.
 * The testbench bounds the cycles lost under conflicts from above for every
   shape, and from below only on the alternating stream of the specification;
   how much run-ahead gains on other shapes is not checked.

@@ -11,6 +11,7 @@ module fakeregfile_128x64 (
 );
 
   reg [63:0] memory [0:127];
+  string instance_path;
 
   // a read and a write of one word at the same edge return the old word
   always @(posedge wclk) begin
@@ -21,6 +22,22 @@ module fakeregfile_128x64 (
   always @(posedge rclk) begin
     if (ren_in)
       rdata_out <= memory[raddr_in];
+  end
+
+  // enabled cycles for the testbench
+  initial begin
+    instance_path = $sformatf("%m");
+    tex_activity_pkg::enrol(instance_path);
+  end
+
+  always @(posedge wclk) begin
+    if (wen_in)
+      tex_activity_pkg::count(instance_path, 1'b1);
+  end
+
+  always @(posedge rclk) begin
+    if (ren_in)
+      tex_activity_pkg::count(instance_path, 1'b0);
   end
 
 endmodule

@@ -3,6 +3,14 @@ package tex_model_pkg;
   localparam int TILE_WORDS = 512;
   localparam int TEXEL_WORDS = 1024;
 
+  // macros: texel banks 0 to 3, then the tile macros in tile image order
+  localparam int MACROS = 8;
+  localparam int FIRST_TILE_MACRO = 4;
+  localparam int READ = 0;
+  localparam int WRITE = 1;
+
+  typedef longint access_count_t[MACROS][2];
+
   // packet types
   localparam int TYPE_PAIR = 1;
   localparam int TYPE_TEXTURE = 2;
@@ -164,9 +172,15 @@ package tex_model_pkg;
     bit [63:0] tfl_out[$];
     bit [7:0] tfl_known_out[$];
 
+    // macro accesses since clear_activity(), the fewest and the most allowed
+    access_count_t access_least;
+    access_count_t access_most;
+    int sharing_words[$];
+
     function new();
       reset_state();
       forget_all();
+      clear_activity();
     endfunction
 
     function void reset_state();
@@ -189,6 +203,7 @@ package tex_model_pkg;
       fog_color = 0;
       fog_enable = 0;
       blend_enable = 0;
+      sharing_words.delete();
     endfunction
 
     function void forget_all();
@@ -227,6 +242,47 @@ package tex_model_pkg;
           tile_known[2 * lane][word][byte_shift +: 4] = 4'h0;
           tile_known[2 * lane + 1][word][byte_shift +: 3] = 3'h0;
         end
+    endfunction
+
+    // macro activity
+
+    function void clear_activity();
+      for (int macro = 0; macro < MACROS; macro++)
+        for (int kind = READ; kind <= WRITE; kind++) begin
+          access_least[macro][kind] = 0;
+          access_most[macro][kind] = 0;
+        end
+    endfunction
+
+    function void add_access(int macro, int kind, int least, int most);
+      access_least[macro][kind] += least;
+      access_most[macro][kind] += most;
+    endfunction
+
+    // a packet cut off by reset may have made any part of its accesses
+    function void forget_access(const ref access_count_t least);
+      for (int macro = 0; macro < MACROS; macro++)
+        for (int kind = READ; kind <= WRITE; kind++)
+          access_least[macro][kind] -= least[macro][kind];
+    endfunction
+
+    // a pair shares the words of the pair before it for certain only when the
+    // two were accepted in consecutive cycles; further apart, it may share them
+    // or read them again, unless a state packet, fill or tile command came between
+    function void texel_reads(bit [127:0] packet, bit back_to_back);
+      int words[$];
+      int none[$];
+      int least[4];
+      int most[4];
+      pair_words(packet, words);
+      bank_counts(words, sharing_words, least);
+      if (back_to_back)
+        most = least;
+      else
+        bank_counts(words, none, most);
+      for (int bank = 0; bank < 4; bank++)
+        add_access(bank, READ, least[bank], most[bank]);
+      sharing_words = words;
     endfunction
 
     // texture addressing
@@ -380,8 +436,13 @@ package tex_model_pkg;
       stored_depth = tile_word[depth_region][word][bit_shift +: 32];
       pass_known = tile_known[depth_region][word][byte_shift +: 3] == 3'h7 || depth_func == 0 || depth_func == 7;
       pass = depth_pass(z, stored_depth[23:0]);
+      add_access(FIRST_TILE_MACRO + color_region, READ, 1, 1);
+      add_access(FIRST_TILE_MACRO + depth_region, READ, 1, 1);
       if (pass_known && !pass)
         return;
+      add_access(FIRST_TILE_MACRO + color_region, WRITE, int'(pass_known), 1);
+      if (depth_write)
+        add_access(FIRST_TILE_MACRO + depth_region, WRITE, int'(pass_known), 1);
 
       // blend and write
       if (blend_enable) begin
@@ -402,9 +463,10 @@ package tex_model_pkg;
       end
     endfunction
 
-    function void pair(bit [127:0] packet);
+    function void pair(bit [127:0] packet, bit back_to_back);
       int px = int'(packet[123:120]);
       int y = int'(packet[119:116]);
+      texel_reads(packet, back_to_back);
       if (packet[114])
         pixel(0, 2 * px, y, packet[19:0], packet[39:20]);
       if (packet[115])
@@ -414,6 +476,7 @@ package tex_model_pkg;
     // state packets
 
     function void set_state(bit [127:0] packet);
+      sharing_words.delete();
       case (packet_type(packet))
         TYPE_TEXTURE: begin
           base = packet[7:0];
@@ -456,7 +519,13 @@ package tex_model_pkg;
 
     function void tile_command(bit [127:0] packet, const ref bit [63:0] payload[$]);
       bit [31:0] address = packet[31:0];
-      case (int'(packet[115:114]))
+      int op = int'(packet[115:114]);
+      if (op != OP_MALFORMED) begin
+        sharing_words.delete();
+        for (int region = 0; region < 4; region++)
+          add_access(FIRST_TILE_MACRO + region, op == OP_FLUSH ? READ : WRITE, 128, 128);
+      end
+      case (op)
         OP_LOAD: begin
           push_tfl({2'b01, 30'b0, address}, 8'hff);
           for (int i = 0; i < TILE_WORDS; i++) begin
@@ -482,19 +551,22 @@ package tex_model_pkg;
 
     function void fill(bit [127:0] packet, const ref bit [63:0] payload[$]);
       int count = fill_count(packet);
+      sharing_words.delete();
       for (int k = 0; k < count; k++) begin
         int address = (int'(packet[9:0]) + k) & 1023;
         texel_word[address] = payload[k];
         texel_known[address] = 1;
+        add_access(address & 3, WRITE, 1, 1);
       end
       status_out.push_back(command_status(packet));
     endfunction
 
-    // payload holds the fill words or the tile image of a load
-    function void apply(bit [127:0] packet, const ref bit [63:0] payload[$]);
+    // payload holds the fill words or the tile image of a load; back_to_back
+    // tells that a pair was accepted in the cycle after the pair before it
+    function void apply(bit [127:0] packet, const ref bit [63:0] payload[$], input bit back_to_back = 0);
       int kind = packet_type(packet);
       if (kind == TYPE_PAIR)
-        pair(packet);
+        pair(packet, back_to_back);
       else if (is_state(packet))
         set_state(packet);
       else if (kind == TYPE_TILE)

@@ -1,3 +1,4 @@
+tb/tex_activity_pkg.sv
 model/tex_model_pkg.sv
 tb/tex_bench_pkg.sv
 tb/tex_test_pkg.sv

@@ -84,9 +84,162 @@ package tex_bench_pkg;
     bit reset_drops;
     bit dropped;
     longint accepted_cycle;
+    access_count_t access_least;
 
     function new(item_kind_e item_kind);
       kind = item_kind;
+    endfunction
+  endclass
+
+  // units of the macros, in the model's order
+  function automatic string macro_unit(int macro);
+    case (macro)
+      0: return "u_bank0";
+      1: return "u_bank1";
+      2: return "u_bank2";
+      3: return "u_bank3";
+      4: return "u_color0";
+      5: return "u_depth0";
+      6: return "u_color1";
+      default: return "u_depth1";
+    endcase
+  endfunction
+
+  function automatic string access_name(int kind);
+    if (kind == READ)
+      return "read";
+    return "written";
+  endfunction
+
+  // a unit named in an instance path; a netlist that was flattened may join
+  // it to its macro's name and put a prefix in front (u_u_bank0.u_ram)
+  function automatic bit path_names(string path, string name);
+    int last = path.len() - name.len();
+    for (int at = 0; at <= last; at++)
+      if (path.substr(at, at + name.len() - 1) == name
+          && (at == 0 || path[at - 1] == "." || path[at - 1] == "_")
+          && (at == last || path[at + name.len()] == "."))
+        return 1;
+    return 0;
+  endfunction
+
+  // enabled cycles that the macro models counted, in windows that each
+  // begin and end while nothing is in flight or in reset
+  class macro_activity;
+    string path[MACROS];
+    access_count_t seen;
+    access_count_t base;
+    access_count_t total_seen;
+    access_count_t total_least;
+    access_count_t total_most;
+    bit open = 0;
+    realtime window_start;
+    int windows = 0;
+    int exact_windows = 0;
+    int idle_windows = 0;
+
+    function bit find_macros();
+      for (int macro = 0; macro < MACROS; macro++) begin
+        string macro_path;
+        int found = 0;
+        if (tex_activity_pkg::reads.first(macro_path))
+          do
+            if (path_names(macro_path, macro_unit(macro))) begin
+              path[macro] = macro_path;
+              found++;
+            end
+          while (tex_activity_pkg::reads.next(macro_path));
+        if (found != 1) begin
+          bench_fail($sformatf("macro activity: %0d macro models count for %s, 1 expected", found, macro_unit(macro)));
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    function void sample();
+      for (int macro = 0; macro < MACROS; macro++) begin
+        seen[macro][READ] = tex_activity_pkg::reads[path[macro]];
+        seen[macro][WRITE] = tex_activity_pkg::writes[path[macro]];
+      end
+    endfunction
+
+    function void start(tex_model model);
+      sample();
+      base = seen;
+      model.clear_activity();
+      window_start = $realtime;
+    endfunction
+
+    function void begin_checks(tex_model model);
+      for (int macro = 0; macro < MACROS; macro++)
+        for (int kind = READ; kind <= WRITE; kind++) begin
+          total_seen[macro][kind] = 0;
+          total_least[macro][kind] = 0;
+          total_most[macro][kind] = 0;
+        end
+      open = find_macros();
+      if (open)
+        start(model);
+    endfunction
+
+    function void close(tex_model model);
+      bit exact = 1;
+      bit idle = 1;
+      if (!open)
+        return;
+      sample();
+      for (int macro = 0; macro < MACROS; macro++)
+        for (int kind = READ; kind <= WRITE; kind++) begin
+          longint observed = seen[macro][kind] - base[macro][kind];
+          longint least = model.access_least[macro][kind];
+          longint most = model.access_most[macro][kind];
+          if (observed < least || observed > most)
+            bench_fail($sformatf("macro activity: %s %s %0d times since %0t, expected %s", macro_unit(macro),
+                                 access_name(kind), observed, window_start, range_text(least, most)));
+          exact &= least == most;
+          idle &= most == 0;
+          total_seen[macro][kind] += observed;
+          total_least[macro][kind] += least;
+          total_most[macro][kind] += most;
+        end
+      windows++;
+      if (exact)
+        exact_windows++;
+      if (idle)
+        idle_windows++;
+      start(model);
+    endfunction
+
+    function string range_text(longint least, longint most);
+      return least == most ? $sformatf("%0d", least) : $sformatf("%0d to %0d", least, most);
+    endfunction
+
+    function longint group_total(const ref access_count_t counts, int first, int last, int kind);
+      longint sum = 0;
+      for (int macro = first; macro <= last; macro++)
+        sum += counts[macro][kind];
+      return sum;
+    endfunction
+
+    function string group_summary(string name, int first, int last, int kind);
+      longint observed = group_total(total_seen, first, last, kind);
+      longint least = group_total(total_least, first, last, kind);
+      longint most = group_total(total_most, first, last, kind);
+      if (least == most)
+        return $sformatf("%s %0d", name, observed);
+      return $sformatf("%s %0d (%s)", name, observed, range_text(least, most));
+    endfunction
+
+    function void report();
+      if (!open || windows == 0) begin
+        bench_fail("macro activity was never checked");
+        return;
+      end
+      $display("macro activity: %0d windows, %0d exact, %0d idle; %s, %s, %s, %s", windows, exact_windows, idle_windows,
+               group_summary("bank reads", 0, 3, READ), group_summary("bank writes", 0, 3, WRITE),
+               group_summary("tile reads", FIRST_TILE_MACRO, MACROS - 1, READ),
+               group_summary("tile writes", FIRST_TILE_MACRO, MACROS - 1, WRITE));
     endfunction
   endclass
 

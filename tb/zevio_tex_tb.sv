@@ -123,10 +123,15 @@ module zevio_tex_tb;
   bit reset_done = 0;
 
   // pairs taken, for history and for a reset
-  bit [127:0] recent_pairs[$];
-  longint recent_cycles[$];
+  bench_item recent_pairs[$];
   int previous_words[$];
   longint previous_pair_cycle = -10;
+
+  // macro activity, checked in windows that close at a reset and in every idle cycle
+  macro_activity activity;
+  bench_item last_taken;
+  bit activity_reset = 0;
+  longint idle_from = -1;
 
   // figures
   longint cycle = 0;
@@ -161,6 +166,7 @@ module zevio_tex_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     model = new();
+    activity = new();
     pressure_rng = new(seed + 7919);
     tests = new(seed);
     if (tests.build(test_name)) begin
@@ -364,30 +370,36 @@ module zevio_tex_tb;
   task automatic take_packet();
     bench_item item = offered;
     bit [127:0] packet = item.packet;
+    bit back_to_back = 0;
+    access_count_t least_before;
     if (packet_type(packet) == TYPE_PAIR) begin
       int words[$];
       int previous[$];
       model.pair_words(packet, words);
-      if (previous_pair_cycle == cycle - 1)
+      back_to_back = previous_pair_cycle == cycle - 1;
+      if (back_to_back)
         previous = previous_words;
       if (loss_window)
         loss_allowed += allowed_loss(words, previous);
       stall_allowed += allowed_loss(words, previous);
       previous_words = words;
       previous_pair_cycle = cycle;
-      recent_pairs.push_back(packet);
-      recent_cycles.push_back(cycle);
-      while (recent_cycles.size() > 0 && recent_cycles[0] < cycle - FLIGHT_CYCLES) begin
-        void'(recent_cycles.pop_front());
+      item.accepted_cycle = cycle;
+      recent_pairs.push_back(item);
+      while (recent_pairs.size() > 0 && recent_pairs[0].accepted_cycle < cycle - FLIGHT_CYCLES)
         void'(recent_pairs.pop_front());
-      end
       pairs_taken++;
     end else
       previous_pair_cycle = -10;
     // the stream moves again only once the earlier commands are done
     foreach (status_commands[i])
       status_commands[i].complete = 1;
-    model.apply(packet, item.payload);
+    least_before = model.access_least;
+    model.apply(packet, item.payload, back_to_back);
+    foreach (least_before[macro, kind])
+      item.access_least[macro][kind] = model.access_least[macro][kind] - least_before[macro][kind];
+    last_taken = item;
+    idle_from = -1;
     if (holds_stream(packet)) begin
       item.accepted = 1;
       item.accepted_cycle = cycle;
@@ -409,11 +421,13 @@ module zevio_tex_tb;
       if (status_commands.size() > 0) begin
         bench_item done = status_commands.pop_front();
         // a tile command starts only after every pair before it has written the tile
-        if (packet_type(done.packet) == TYPE_TILE && int'(done.packet[115:114]) != OP_MALFORMED)
-          while (recent_cycles.size() > 0 && recent_cycles[0] < done.accepted_cycle) begin
-            void'(recent_cycles.pop_front());
+        if (packet_type(done.packet) == TYPE_TILE && int'(done.packet[115:114]) != OP_MALFORMED) begin
+          while (recent_pairs.size() > 0 && recent_pairs[0].accepted_cycle < done.accepted_cycle)
             void'(recent_pairs.pop_front());
-          end
+          // its own macro accesses are over, and nothing after it has been taken
+          if (done == last_taken)
+            idle_from = cycle;
+        end
       end
       excuse_until = cycle + STATUS_SLACK;
       status_words++;
@@ -509,14 +523,16 @@ module zevio_tex_tb;
   // the logic is in reset from here on: what was in flight is lost
   task automatic reset_model();
     model.reset_state();
-    foreach (recent_pairs[i])
-      model.forget_pair(recent_pairs[i]);
+    foreach (recent_pairs[i]) begin
+      model.forget_pair(recent_pairs[i].packet);
+      model.forget_access(recent_pairs[i].access_least);
+    end
     recent_pairs.delete();
-    recent_cycles.delete();
     foreach (status_commands[i]) begin
       bit [127:0] packet = status_commands[i].packet;
       if (status_commands[i].complete)
         continue;
+      model.forget_access(status_commands[i].access_least);
       if (packet_type(packet) == TYPE_FILL)
         model.forget_fill(packet);
       else if (packet_type(packet) == TYPE_TILE && (int'(packet[115:114]) == OP_LOAD || int'(packet[115:114]) == OP_CLEAR))
@@ -535,6 +551,7 @@ module zevio_tex_tb;
     fill_position = 0;
     load_position = 0;
     previous_pair_cycle = -10;
+    activity_reset = 1;
   endtask
 
   task automatic finish_run();
@@ -562,6 +579,10 @@ module zevio_tex_tb;
         bench_fail("a pair meant to wait behind an interrupted command was never dropped by a reset");
     if (stall_cycles > stall_allowed)
       bench_fail($sformatf("pkt_ready low for %0d cycles that no command or bank conflict explains, %0d allowed", stall_cycles, stall_allowed));
+    // every idle cycle has closed a window of its own
+    if (failures == 0 && idle_from < 0)
+      bench_fail("the run ends with macro accesses left unchecked");
+    activity.report();
     $display("pairs %0d, status words %0d, tfl words %0d (%0d bytes checked, %0d unknown), resets %0d, packets dropped by reset %0d", pairs_taken, status_words, tfl_words, tfl_bytes_checked, tfl_bytes_skipped, resets, packets_dropped);
     $display("stream stalls %0d, allowed by bank conflicts %0d", stall_cycles, stall_allowed);
     $display("FIGURE cycles %0d", cycle);
@@ -572,6 +593,19 @@ module zevio_tex_tb;
       $display("BENCH PASS");
     $finish;
   endtask
+
+  // the models count at the rising edge, so the counts are read at the falling one
+  always @(negedge gpu_clk) begin
+    if (activity_reset) begin
+      activity_reset = 0;
+      if (activity.open)
+        activity.close(model);
+      else
+        activity.begin_checks(model);
+      idle_from = cycle;
+    end else if (idle_from >= 0 && cycle >= idle_from)
+      activity.close(model);
+  end
 
   always @(posedge gpu_clk) begin
     cycle++;
