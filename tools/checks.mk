@@ -14,7 +14,7 @@ CHECK_LEF = $(addprefix $(CHECK_PLATFORM)/lef/,asap7sc7p5t_28_L_1x_220121a.lef a
 # the kit's RVT models, onto which the LVT and SLVT cells are mapped at run time
 KIT_MODELS = $(addprefix $(CHECK_PLATFORM)/verilog/stdcell/asap7sc7p5t_,SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v \
 	AO_RVT_TT_201020.v OA_RVT_TT_201020.v INVBUF_RVT_TT_201020.v)
-gate_models = $1/cells.v $(addprefix -v ,$(KIT_MODELS)) macros/fakeram_256x64.v macros/fakeregfile_128x64.v
+gate_models = $1/cells.v $(addprefix -v ,$(KIT_MODELS)) tb/tex_activity_pkg.sv macros/fakeram_256x64.v macros/fakeregfile_128x64.v
 
 POPPY_SIM := timeout $(CHECK_TIMEOUT) poppy sim --threads 4
 POPPY_GATES := $(POPPY_SIM) -nospecify --timescale 1ns/1ps
@@ -49,7 +49,7 @@ reset-sim:
 	$(call cell_models,$(CHECKS)/reset,$(CHECK_NETLIST))
 	@status=0; \
 	echo "reset_x on the RTL"; \
-	$(POPPY_SIM) --top reset_x_tb $(RTL) macros/*.v scripts/reset_x_tb.sv > $(CHECKS)/reset/rtl.log 2>&1 || status=1; \
+	$(POPPY_SIM) --top reset_x_tb $(RTL) tb/tex_activity_pkg.sv macros/*.v scripts/reset_x_tb.sv > $(CHECKS)/reset/rtl.log 2>&1 || status=1; \
 	grep -h "reset_x" $(CHECKS)/reset/rtl.log; \
 	grep -q "^reset_x PASS" $(CHECKS)/reset/rtl.log || status=1; \
 	echo "reset_x on $(CHECK_NETLIST)"; \

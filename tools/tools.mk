@@ -148,5 +148,5 @@ comma := ,
 SIM := poppy sim
 latency:
 	@mkdir -p build/latency
-	$(SIM) $(RTL) macros/*.v scripts/latency_tb.sv --top latency_tb > build/latency/latency.log 2>&1 || { tail -20 build/latency/latency.log; exit 1; }
+	$(SIM) $(RTL) tb/tex_activity_pkg.sv macros/*.v scripts/latency_tb.sv --top latency_tb > build/latency/latency.log 2>&1 || { tail -20 build/latency/latency.log; exit 1; }
 	@grep -h "^FIGURE\|^LATENCY" build/latency/latency.log
