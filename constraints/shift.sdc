@@ -46,14 +46,9 @@ set_input_delay {*}$outside -min 0 $edge_inputs
 set_output_delay {*}$outside -max 5000 $edge_outputs
 set_output_delay {*}$outside -min 0 $edge_outputs
 
-# west edge, scan chains and the bypassed reset
-set scan_inputs [get_ports {rst_n scan_in[*]}]
+# west edge, scan chains, scan enable and the bypassed reset
+set scan_inputs [get_ports {rst_n scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 5000 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-
-# scan_en changes within a quarter period of the clock, since it also passes
-# straight through the gates in front of scan_out
-set_input_delay {*}$outside -max 2500 [get_ports scan_en]
-set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_output_delay {*}$outside -max 5000 $west_outputs
 set_output_delay {*}$outside -min 0 $west_outputs

@@ -182,6 +182,32 @@ Later changes
        cycle. The RTL already ran it at that rate; no RTL change.
      - bench run ``test=conflicts``, ``FIGURE alternate_pair_rate``, which
        fails below 1.000
+   * - R16
+     - The shift mode held ``scan_en`` at 1, so its tree, the clock gates'
+       scan enables and the first capture after shift were timed in neither
+       mode. Left free, ``scan_en`` reached the reset synchronizer's scan
+       enable with no buffer and missed hold by 40 ps at SS, and the gates
+       that held ``scan_out`` low with ``scan_en`` made a path from pin to
+       pin that missed setup by 145 ps, since the shift mode gives half the
+       period to each side outside the block.
+     - serious
+     - ``scan_en`` is free in the shift mode and buffered at its pin, hold
+       is repaired in that mode too, and ``scan_out`` is gated by
+       ``test_mode`` instead, so it is 0 whenever ``test_mode`` is low. No
+       RTL change: the chains and their gates are made by the layout flow.
+     - sign-off slack check in mode ``shift``, ``make check-scan-enable``
+       (no path from ``scan_en`` to a pin, settling time), the floorplan
+       check on the gates of the scan outputs, and the port checker's rule
+       on ``scan_out`` with ``test_mode`` low
+   * - R17
+     - Two control mutants (a texel bank enabled while idle, a tile macro
+       written in every cycle) changed no port-visible result, so the
+       testbench could not see extra macro accesses.
+     - minor
+     - The interface specification (Macro activity) states when each macro
+       is enabled, the macro models count their accesses and the testbench
+       compares them with the reference model's bounds. No RTL change.
+     - every bench run (the macro activity line), the sign-off mutants check
 
 Left unchecked by the review: the exit from scan mode while reset is held,
 clock gates against the synchronous reset, the timing of the cycle-14 blend

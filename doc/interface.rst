@@ -630,5 +630,7 @@ Scan and test
 
 With ``test_mode`` high the reset synchronizer is bypassed, so ``rst_n``
 resets the logic directly. With ``scan_en`` high the eight scan chains shift
-from ``scan_in[i]`` to ``scan_out[i]``. Both are 0 in functional mode, and
-``scan_out`` is 0 whenever ``scan_en`` is low.
+from ``scan_in[i]`` to ``scan_out[i]``. Both are 0 in functional mode.
+``scan_out`` is 0 whenever ``test_mode`` is low. With ``test_mode`` high it
+shows the last flop of its chain, in shift and in capture alike, so that no
+path runs from ``scan_en`` to a pin.

@@ -19,6 +19,15 @@ global_placement -skip_initial_place -timing_driven -density $density
 
 stitch_scan_chains
 
+# scan_en switches in the shift mode, so it takes a buffer at its pin like the
+# other inputs; port buffering passes over it, because the functional mode
+# holds it constant
+set scan_enable_pin [[lindex [[[ord::get_db_block] findBTerm scan_en] getBPins] 0] getBBox]
+set scan_enable_y [expr {([$scan_enable_pin yMin] + [$scan_enable_pin yMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set scan_enable_buffer [insert_buffer -net scan_en -buffer_cell BUFx4f_ASAP7_75t_L -location [list 3.0 $scan_enable_y] \
+    -buffer_name scan_en_buffer -net_name scan_en_buffered]
+set_dont_touch $scan_enable_buffer
+
 global_connect
 write_db $build/3_1_global.odb
 write_def $build/3_1_global.def

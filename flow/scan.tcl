@@ -104,10 +104,12 @@ proc stitch_scan_chains {} {
             set previous [[$inst findITerm QN] getNet]
         }
 
-        # scan_out stays 0 while scan_en is low, as in the RTL, so the chain
-        # ends in an AND gate beside its last flop; its buffer at the port is
-        # placed here, because port buffering passes over a net that the
-        # functional mode holds constant
+        # scan_out stays 0 while test_mode is low, so the chain ends in an
+        # AND gate beside its last flop. Gated by scan_en, the gate made a path
+        # from pin to pin that the shift mode's half-period budgets at both
+        # ends leave no time for. Its buffer at the port is placed here,
+        # because port buffering passes over a net that the functional mode
+        # holds constant.
         set out [$block findBTerm "scan_out\[$index\]"]
         set tie [$out getNet]
         $out disconnect
@@ -118,7 +120,7 @@ proc stitch_scan_chains {} {
             $cell setPlacementStatus PLACED
         }
         [$gate findITerm A] connect $previous
-        [$gate findITerm B] connect [port_net $block scan_en]
+        [$gate findITerm B] connect [port_net $block test_mode]
         set gated [odb::dbNet_create $block "scan_out_gated_$index"]
         [$gate findITerm Y] connect $gated
         [$buffer findITerm A] connect $gated

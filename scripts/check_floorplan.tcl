@@ -217,10 +217,10 @@ if {$stage eq "floorplan"} {
     }
     check [expr {$first_stage_scan == 0}] "no scan flop takes rst_n"
 
-    # scan_en reaches every scan enable and the gates of the scan outputs
-    # through a tree of buffers and inverter pairs, and no other load; the
-    # repairs size the tree by load and slew, so the fanout bound only catches
-    # a net that drives the enables by itself
+    # scan_en reaches every scan enable through a tree of buffers and
+    # inverter pairs, and no other load; the repairs size the tree by load
+    # and slew, so the fanout bound only catches a net that drives the
+    # enables by itself; test_mode gates the scan outputs
     set fanouts {}
     set enables 0
     set output_gates 0
@@ -247,8 +247,13 @@ if {$stage eq "floorplan"} {
     follow_tree [[$block findBTerm scan_en] getNet] 0
     set largest [tcl::mathfunc::max {*}$fanouts]
     check [expr {$enables >= $scan_flops && $largest <= 100}] "scan_en tree reaches $enables scan enables, largest fanout $largest"
-    check [expr {$output_gates == $chain_count}] "scan_en gates $output_gates scan outputs"
+    check [expr {$output_gates == 0}] "scan_en gates no scan output: $output_gates"
     check [expr {[llength $others] == 0}] "scan_en reaches nothing else: [lrange $others 0 4]"
+    set enables 0
+    set output_gates 0
+    set others {}
+    follow_tree [[$block findBTerm test_mode] getNet] 0
+    check [expr {$output_gates == $chain_count}] "test_mode gates $output_gates scan outputs"
 }
 
 if {$failures} {

@@ -10,50 +10,47 @@ proc check {passed text} {
     if {!$passed} { incr ::failures }
 }
 
-# the scan enables of the flops and clock gates, and the gates at scan_out
+# the scan enables of the flops and clock gates
 set enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SE"]
 set gate_enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == SE"]
-set output_gates [get_pins scan_out_gate_*/B]
 check [expr {[llength $enables] > 8000}] "[llength $enables] flop scan enables"
 check [expr {[llength $gate_enables] > 0}] "[llength $gate_enables] clock gate scan enables"
-check [expr {[llength $output_gates] == 8}] "[llength $output_gates] scan_out gates"
+set capture_enables [concat $enables $gate_enables]
 
-# the scan enables of flops and clock gates hang on the tree, not on the
-# pin's own net, which only the tree's first buffers and the scan_out gates load
+# each on the tree behind the pin's buffer, none on the pin's own net
 set port_net [get_nets -of_objects [get_ports scan_en]]
 set direct {}
 foreach pin [get_pins -quiet -of_objects $port_net -filter "direction == input"] {
-    if {[get_property $pin lib_pin_name] eq "SE"} { lappend direct [get_full_name $pin] }
+    if {![string match BUF* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend direct [get_full_name $pin] }
 }
-check [expr {[llength $direct] == 0}] "scan enables on the scan_en pin's own net: [llength $direct] [lrange $direct 0 3]"
+check [expr {[llength $direct] == 0}] "loads on the scan_en pin's own net other than buffers: [llength $direct] [lrange $direct 0 3]"
 
-set capture_enables [concat $enables $gate_enables]
 set reached 0
-foreach pin [concat $capture_enables $output_gates] {
-    if {[llength [find_timing_paths -from [get_ports scan_en] -through $pin -path_delay max]] > 0} { incr reached }
+foreach pin $capture_enables {
+    if {[llength [find_timing_paths -from [get_ports scan_en] -to $pin -path_delay max]] > 0} { incr reached }
 }
-set total [expr {[llength $capture_enables] + [llength $output_gates]}]
-check [expr {$reached == $total}] "$reached of $total enables timed from scan_en"
+check [expr {$reached == [llength $capture_enables]}] "$reached of [llength $capture_enables] enables timed from scan_en"
+
+# no path from scan_en to a port: the shift mode's budgets leave a pin-to-pin
+# path no time
+set through [find_timing_paths -from [get_ports scan_en] -to [all_outputs] -path_delay max]
+check [expr {[llength $through] == 0}] "paths from scan_en to an output: [llength $through]"
 
 # slack from scan_en at each corner; the settling time is the least time
 # between a change at the pin and the next clock edge, both taken at the mean
-# clock arrival at the registers, as the input delay is
+# clock arrival at the registers, as the input delay of constraints/shift.sdc is
 set period [get_property [get_clocks gpu_clk] period]
-set input_delay 2500.0
+set input_delay 5000.0
 foreach corner {ss ff} {
     set setup [lindex [find_timing_paths -from [get_ports scan_en] -to $capture_enables -path_delay max -scenes $corner -sort_by_slack -group_path_count 1] 0]
     set hold [lindex [find_timing_paths -from [get_ports scan_en] -path_delay min -scenes $corner -sort_by_slack -group_path_count 1] 0]
-    set output [lindex [find_timing_paths -from [get_ports scan_en] -to [get_ports scan_out*] -path_delay max -scenes $corner -sort_by_slack -group_path_count 1] 0]
     set setup_slack [get_property $setup slack]
     set hold_slack [get_property $hold slack]
-    set output_slack [get_property $output slack]
     set settling [expr {$period - $input_delay - $setup_slack}]
     puts [format "scan_enable %s setup slack %.1f ps to %s" $corner $setup_slack [get_full_name [get_property $setup endpoint]]]
     puts [format "scan_enable %s hold slack %.1f ps to %s" $corner $hold_slack [get_full_name [get_property $hold endpoint]]]
-    puts [format "scan_enable %s scan_out slack %.1f ps to %s" $corner $output_slack [get_full_name [get_property $output endpoint]]]
     puts [format "scan_enable %s settling time %.1f ps" $corner $settling]
-    check [expr {$setup_slack >= 0 && $hold_slack >= 0 && $output_slack >= 0}] \
-        [format "scan_en met at %s: setup %.1f ps, hold %.1f ps, to scan_out %.1f ps" $corner $setup_slack $hold_slack $output_slack]
+    check [expr {$setup_slack >= 0 && $hold_slack >= 0}] [format "scan_en met at %s: setup %.1f ps, hold %.1f ps" $corner $setup_slack $hold_slack]
 }
 report_checks -from [get_ports scan_en] -to $capture_enables -path_delay max -scenes ss -digits 1
 report_checks -from [get_ports scan_en] -path_delay min -scenes ff -digits 1

@@ -100,7 +100,7 @@ module tex_port_checker (
       bench_fail($sformatf("environment not in reset while rst_n is low: pkt_valid %b sts_ready %b fill_valid %b tld_valid %b tfl_ready %b",
                            pkt_valid, sts_ready, fill_valid, tld_valid, tfl_ready));
 
-    if (reset_seen && scan_out !== 8'h00)
+    if (reset_seen && test_mode === 1'b0 && scan_out !== 8'h00)
       bench_fail($sformatf("scan_out %h in functional mode", scan_out));
 
     // logic reset: all in flight is lost
