@@ -35,9 +35,13 @@ foreach corner {SS FF} {
     }]
     define_scene shift_[string tolower $corner] -mode shift -liberty $libraries
 }
+
+# new scenes start without wire values, and estimates from none gave every
+# wire zero delay, so the platform's values are set again for all scenes
+source $platform/setRC.tcl
 estimate_parasitics -global_routing
 report_worst_slack -min -digits 1
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hook_options hold_repair_missed_only]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_iterations 100 -verbose

@@ -1,12 +1,13 @@
 set corners FF
 source [file dirname [info script]]/../flow/setup.tcl
 set ::clock_tree_built 1
-read_spef $::env(FLOW_PARASITICS)
 
-# both modes at FF, since the shift mode's hold repair added cells too
+# both modes at FF, since the shift mode's hold repair adds cells too; the
+# parasitics are read once both scenes stand, so that both get them
 read_sdc -mode func $::env(FLOW_SDC)
 read_sdc -mode shift [file join [file dirname $::env(FLOW_SDC)] shift.sdc]
 define_scene shift_ff -mode shift -liberty [lmap library [get_libs *] { get_name $library }]
+read_spef $::env(FLOW_PARASITICS)
 
 set block [ord::get_db_block]
 
