@@ -17,7 +17,8 @@ LOGS := $(BUILD)/logs
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 .PHONY: all synth floorplan place cts route hold-cells check-scan-enable flow-ci equiv early check-floorplan staging-report staging-report-final check-clock latency ci function \
-	gds lef lib netlist spef sdc picture placement-picture pin-table handoff views equiv-final eco signoff signoff-run project-checks check-views view-top clean FORCE
+	gds lef lib netlist spef sdc picture placement-picture pin-table handoff views equiv-final eco signoff signoff-run project-checks check-views view-top \
+	ir-breakdown ir-map clean FORCE
 all: place check-floorplan staging-report
 
 synth: $(BUILD)/1_synth.v
@@ -90,6 +91,29 @@ placement-picture: $(BUILD)/reports/placement.png
 $(BUILD)/reports/placement.png: $(BUILD)/6_final.def scripts/placement_picture.py
 	@mkdir -p $(@D)
 	$(call run_logged,python3 -B scripts/placement_picture.py --platform $(PLATFORM_DIR) --def $< --out $@,$(LOGS)/placement_picture.log)
+
+# static IR drop of the routed layout at the workload power of a sign-off run,
+# split by layer along the worst node's main current path; neither target
+# rebuilds the layout. The second split feeds each memory at one node tied to
+# all of its M4 stripes, as the sign-off analysis does, and so reproduces its
+# figures; the first keeps the current spread along the stripes.
+SIGNOFF_OUT ?= build/signoff/$(TOP)
+IR := $(BUILD)/reports/ir
+ir-breakdown:
+	@for file in $(BUILD)/6_final.odb $(SIGNOFF_OUT)/power/instances.tsv $(SIGNOFF_OUT)/ir/VDD.voltage.csv; do \
+		test -f $$file || { echo "$$file is missing"; exit 1; }; done
+	@mkdir -p $(IR)
+	$(call run_logged,$(PNR_ENV) FLOW_INPUT=$(BUILD)/6_final.odb FLOW_POWER=$(SIGNOFF_OUT)/power/instances.tsv \
+		FLOW_LIMITS=signoff/$(TOP).limits.toml FLOW_IR=$(IR) $(PNR) scripts/ir_grid.tcl,$(LOGS)/ir_grid.log)
+	@grep -h "^ir_grid" $(LOGS)/ir_grid.log
+	python3 -B scripts/ir_breakdown.py --ir $(IR) --reference $(SIGNOFF_OUT)/ir --rst $(IR)/ir_breakdown.rst \
+		| tee $(IR)/ir_breakdown.txt
+	python3 -B scripts/ir_breakdown.py --ir $(IR) --reference $(SIGNOFF_OUT)/ir --tie-macros \
+		--rst $(IR)/ir_breakdown_tied.rst | tee -a $(IR)/ir_breakdown.txt
+
+ir-map:
+	@test -f $(IR)/VSS.voltage.csv || { echo "$(IR) holds no analysis: run make ir-breakdown first"; exit 1; }
+	python3 -B scripts/ir_map.py --ir $(IR) --out $(IR)/ir_map.png
 
 # hand-off views
 VIEWS := $(BUILD)/views
