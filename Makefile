@@ -147,8 +147,9 @@ function:
 signoff: gds lef lib netlist spef sdc picture
 	$(MAKE) -k signoff-run project-checks
 
+# SIGNOFF_ARGS passes options such as --record to the sign-off command
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
 project-checks: flow-ci check-floorplan staging-report staging-report-final check-clock check-scan-enable check-views view-top latency equiv equiv-final scan-sim reset-sim staging-netlist
 
