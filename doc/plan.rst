@@ -323,7 +323,7 @@ The block is about a third below its planned 51,000 cells. The filters and
 post units come to half their estimates, because every lerp is built as
 ``a * 256 + (b - a) * w + 128``, one 9x8 multiply, where the estimate assumed
 two 8x8 multiplies. With run-ahead and 24 entries, synthesis gives 37,200
-cells, and run s3 places 49,961 once scan, clock tree, hold and repair cells
+cells, and run s4 places 47,139 once scan, clock tree, hold and repair cells
 are in. No function was added or
 removed to move the count.
 
@@ -353,16 +353,62 @@ The tree is built with its wires estimated on M5. The SRAM clock pins are
 taken off the net before the tree is built, and each macro gets its own leaf
 buffer beside its pins afterwards. Hung on the leaf of the registers that feed
 it, 110 um away, bank 0 was clocked 170 ps late and hold repair added 8,600
-cells. In run s3 the insertion delay is 273 ps at SS and 169 ps at FF, the
-skew 28 ps and 18 ps, and every port register lies within 13.8 ps of the
+cells. In run s4 the insertion delay is 275 ps at SS and 168 ps at FF, the
+skew 30 ps and 23 ps, and every port register lies within 11.2 ps of the
 mean.
 
 Hold is repaired at FF to a margin of 12 ps over the 8 ps of uncertainty,
-after the tree, on the global routes and on the extracted wires. A top that
+after the tree, on the global routes and on the extracted wires, and at the
+global routes also in scenes of the shift mode, where ``scan_en`` is free and
+``rst_n`` reaches the logic through the bypassed synchronizer. A top that
 times this block flat reads hold inside it a few ps worse than the block
-alone, and the margin leaves room for that. Run s2, repaired to 5 ps, met
-hold at sign-off by 4.5 ps; run s3 meets it by 8.6 ps, for 1,573 more placed
-cells.
+alone, and the margin leaves room for that. The extraction gives the vias the
+kit's resistance; without it the flow read hold 3.4 ps better than sign-off,
+all of it on clock leaf nets, whose many vias slow the capture clock.
+
+Hold cells by the worst hold path through each, in both modes at FF
+(``make hold-cells``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Endpoint served
+     - Layout of b45d11d
+     - Run s4
+   * - scan input of a flop
+     - 4,032
+     - 870
+   * - register data input, from a register
+     - 1,244
+     - 1,688
+   * - macro input
+     - 1,152
+     - 1,057
+   * - register data input, from an input pin
+     - 451
+     - 490
+   * - output pin
+     - 0
+     - 11
+   * - scan enable
+     - 0
+     - 3
+   * - on no timed path
+     - 2
+     - 0
+   * - total
+     - 6,881
+     - 4,119
+
+The scan inputs held most of them for one cause. The chains were stitched by
+location before the tree, so neighbours on a chain often hung on different
+leaves, and the shift path between them saw the skew and the derate of both
+branches below their common point: 3,483 of 4,939 such pairs needed a cell,
+against 5 of 3,520 pairs on one leaf. Each chain is now restitched once the
+tree stands, with each leaf's flops in a row. The macro inputs need about two
+cells a pin, because the memories ask 50 ps of hold at every corner and
+their clock arrives with the registers that feed them.
 
 Port budgets count from the mean clock arrival at the registers. A north
 input arrives 450 ps after the edge and leaves 520 ps for the pin-to-register
@@ -392,21 +438,80 @@ Scan
 
 Every flip-flop is replaced by a scan flop (``SDFHx1``) after the floorplan,
 and eight chains of equal length (within one flop) are stitched by placement
-from ``scan_in[i]`` to ``scan_out[i]`` on the west edge. Shift runs at 100 MHz
+from ``scan_in[i]`` to ``scan_out[i]`` on the west edge. Once the clock tree
+stands, each chain keeps its flops but takes those of one clock leaf in a row
+(Clocking). Shift runs at 100 MHz
 in mode ``shift``. The chains invert, because ASAP7 scan flops have only a QN
-output. ``scan_en`` reaches every scan flop and clock gate through a buffer
-tree. The synchronizer's first flop stays a plain flop outside the chains.
-Each chain ends in an AND gate with ``scan_en`` ahead of the port buffer, so
-that ``scan_out`` is 0 in functional mode.
+output. ``scan_en`` reaches every scan flop and clock gate through a buffer at its
+pin and a buffer tree, and is free in mode ``shift``, so that the tree, the
+clock gates' scan enables and the first capture after shift are timed there.
+The synchronizer's first flop stays a plain flop outside the chains. Each
+chain ends in an AND gate with ``test_mode`` ahead of the port buffer, so
+that ``scan_out`` is 0 in functional mode. A gate on ``scan_en`` would make a
+path from pin to pin, for which the shift mode's half-period budgets at both
+ends leave no time.
 
 Power
 -----
 
 The grid has followpin rails on M1 and M2, straps on M5 and M6 that also reach
 the SRAMs' M4 supply stripes, and straps on M8 and M9 that are the block's
-supply pins. M6 and M8 both run east to west, so straps on M7 join them. In
-runs s2 and s3 the static drop is 2.75% of the supply (19.3 mV at TT), against the
-limit of 3%, at 67.1 mW of workload power. Signals route on M1 to M7, and over the macros on M5 to M7 only.
+supply pins. M6 and M8 both run east to west, so straps on M7 join them.
+Signals route on M1 to M7, and over the macros on M5 to M7 only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Note
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - followpin rails
+   * - M5
+     - 0.12
+     - 5.4
+     - also joins the macros' M4 stripes
+   * - M6
+     - 0.288
+     - 5.4
+     -
+   * - M7
+     - 0.544
+     - 10.8
+     - 5.0 um from the core's edge, so that a pair crosses the tile macros
+       at each end
+   * - M8
+     - 1.6
+     - 5.4
+     - supply pins
+   * - M9
+     - 1.6
+     - 21.6
+     - supply pins, 13 shapes a net
+
+In runs s2 and s3 the static drop was 2.75% of the supply on VDD (19.3 mV at
+TT) and 1.50% on VSS, both at the east colour tile macro, against the limit
+of 3%. The own analysis (``make ir-breakdown``) follows the worst node's main
+current to the M9 pins and splits its drop by layer: no VDD strap on M7
+crossed that macro, whose current ran 9 um along M6 to the nearest one. With
+the M7 straps moved to the offset above (as many as before) and the M8
+straps, which carry no signals, doubled, run s4 reads 1.11% on VDD (7.8 mV)
+and 1.29% on VSS (9.0 mV), still at that macro. Of the worst drop, the
+memory's own M4 stripes and the V4 vias to the M5 straps take about 70%; at
+the worst standard cell (5.3 mV on VDD) three quarters lie on the M1 and M2
+rails.
+
+.. figure:: ir_map.png
+   :width: 720
+   :alt: static IR drop of VDD and VSS over the die
+
+   Static drop of every supply terminal in run s4 (commit 7d4a07e), from
+   the own analysis with the current spread along the memories' stripes,
+   drawn by ``scripts/ir_map.py``.
 
 The sign-off analysis adds 3.0 mW for each texel bank and 2.5 mW for each
 tile macro to the power that the workload gives each instance. That power
@@ -429,8 +534,11 @@ size comes from the cell area and the macro area at 52% utilization:
    core             (6,400 + 3,933) / 0.52       ~19,900 um2
    strip            width = 2 x sqrt(19,900)     ~282 x 70.5 um
 
-The floorplan script derives the outline from the synthesized area, and the
-outline is fixed at RTL freeze.
+The outline was derived this way from the synthesized area at RTL freeze
+(die 276.102 x 72.36 um, core 271.782 x 68.04 um, 19,978.7 um2 of die) and is
+now written into the floorplan script as fixed boxes. The script still prints
+the outline that 52% would give, and the floorplan check fails on any other
+die or core box.
 
 .. code-block:: text
 

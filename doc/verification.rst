@@ -127,7 +127,7 @@ seen to fail with ``+limit=14``.
 Layout checks
 -------------
 
-Six scripts hold the layout and its views to the plan. Each exits non-zero
+Seven scripts hold the layout and its views to the plan. Each exits non-zero
 on a miss and was seen to fail on a changed input.
 
 .. list-table::
@@ -143,16 +143,26 @@ on a miss and was seen to fail on a changed input.
      - a constraint with a query that matches nothing, and one without the
        scan output delays
    * - ``make check-floorplan``
-     - the frozen outline, 52% utilization at the floorplan, macro order,
-       orientation, channels and keep-outs, pin edges, routing layers, and
-       the eight chains of equal length within one flop
-     - a tile macro mirrored the wrong way and lifted off the south edge, and
-       an outline 0.06 um lower than the frozen one
+     - the frozen die and core boxes and the die area goal, 52% utilization
+       at the floorplan, macro order, orientation, channels and keep-outs,
+       pin edges, routing layers, the eight chains of equal length within one
+       flop, the ``scan_en`` tree to every scan enable, and the scan outputs
+       gated by ``test_mode``
+     - a tile macro mirrored the wrong way and lifted off the south edge, an
+       outline 0.06 um lower than the frozen one, a core box shifted east by
+       0.054 um, and the scan outputs gated by ``scan_en``
    * - ``make check-clock``
      - insertion delay and skew at SS and FF, every stream port register on
        the ungated clock and within 30 ps of the mean
      - the placed database before the tree, and a port register moved onto
        the trunk (214.5 ps off the mean)
+   * - ``make check-scan-enable``
+     - in mode ``shift`` at SS and FF: every flop and clock gate scan enable
+       on the tree behind the buffer at the ``scan_en`` pin and timed from
+       it, setup and hold met, no path from ``scan_en`` to an output; prints
+       the settling time
+     - the layout of commit 703bda7, whose scan outputs were gated by
+       ``scan_en`` and whose pin met a delay cell and the gates directly
    * - ``make staging-report``
      - worst slack of the path group ``staging``, cell area and SLVT share of
        the staging file, and SLVT on at most 32% of the block's cells
@@ -207,8 +217,12 @@ stay X.
 
 The staging netlist check (``make staging-netlist``) lists every instance of
 the synthesized and the routed netlist whose name begins with ``u_staging``.
-It fails when there is none, or when one is a latch or a macro. The clock
-gates are the write gates of the staging entries and are counted apart.
+It fails when there is none, or when one is a latch or a macro, and prints
+the count of each cell class, which the staging-file report takes. The clock
+gates are the write gates of the staging entries and are counted apart. At a
+release, the sign-off command plants eight latch cells in a copy of the
+staging file (``signoff/faults/staging_latch.patch``), synthesizes it and
+requires this check to fail.
 
 Each check was seen to fail on a changed copy of its input: a flop whose
 ``SE`` follows its own data input, an expected chain length one too long, a
@@ -217,6 +231,38 @@ memory placed in the staging file. The simulations use zero-delay cell models
 with timing checks off, so shift timing is covered only by static timing. The
 PDK ships its cell models in one threshold flavour, and the checks map the
 netlist's flavours onto them by name.
+
+Equivalence
+-----------
+
+``make equiv`` proves the placed netlist equal to the RTL, and
+``make equiv-final`` the final netlist with its clock tree, hold cells and
+routed repairs. The reference is synthesized from the RTL without the scan
+outputs, which are taken off a copy of the netlist too, ``scan_en`` is held
+at 0, and the eight macros are compared at their pins. Registers are matched
+by function, not one to one, from a start state that the RTL can take, with
+the synthesis stages as hints. On the final netlist of run s4 the proof took
+18 s; a copy of an earlier final netlist with one AND2 cell swapped for an OR2
+was reported not equivalent.
+
+The sign-off command's check of the final netlist against the RTL pairs the
+registers one to one and leaves 674 of its 26,674 compare points undecided,
+which it rests on 64 random runs of 20,000 cycles. They are the registers
+behind the arithmetic that synthesis restructured: the interpolation and
+result registers of both filters (192), the colour and depth sums of both
+lanes (178), the source and colour registers of both post units (176) and the
+write data registers of the two colour tile macros (128). The next state of
+each is a multiply-add, which the netlist builds differently from the RTL,
+and a comparison register by register does not decide it in the command's
+time. The equivalence step above proves the final netlist at its outputs and
+at the macros' pins, which these registers feed, so their function is proved
+there. Neither check pairs their states one to one.
+
+In run s4 the sign-off check's register proof ran out of its time, and a
+second reading of the RTL, with different names for the array registers of
+the aligner and the lanes, left 88 registers without a partner. The same
+check passed alone on the same build with twice the time (``patience = 2``,
+now in the configuration).
 
 Figures
 -------
@@ -230,25 +276,28 @@ Figures
      - Source
    * - pair rate, conflict-free workload
      - 1.000
-     - sign-off run s3, commit b45d11d
+     - sign-off run s4, commit 7d4a07e
    * - pair rate, alternating conflict stream
      - 1.000
-     - sign-off run s3, commit b45d11d
+     - sign-off run s4, commit 7d4a07e
    * - accept to tile write, conflict-free
      - 15 cycles
-     - latency bench, commit 4df08c7
+     - latency bench, run s4, commit 7d4a07e
    * - accept to tile write, two banks asked twice
      - 25 cycles
-     - latency bench, commit 4df08c7
+     - latency bench, run s4, commit 7d4a07e
    * - line and branch coverage
      - 99.9%, 98.8%
-     - sign-off coverage check, run s3, commit b45d11d
+     - sign-off coverage check, run s4, commit 7d4a07e
    * - mutants caught
-     - 100% of all, 90% of control
-     - sign-off mutants check, run s3, commit b45d11d
+     - 100% of all (30 of 30), 100% of control (20 of 20)
+     - sign-off mutants check, run s4, commit 7d4a07e
    * - scan chains shifted, lengths
      - 8 of 8, 1,069 to 1,070 flops
-     - scan check on run s3, commit b45d11d
+     - scan check on run s4, commit 7d4a07e
+   * - final netlist equal to the RTL
+     - proved in 18 s
+     - equivalence step on run s4, commit 7d4a07e
 
 Known weaknesses
 ----------------
@@ -263,9 +312,11 @@ Known weaknesses
 * The testbench bounds the cycles lost under conflicts from above for every
   shape, and from below only on the alternating stream of the specification;
   how much run-ahead gains on other shapes is not checked.
-* The sign-off command's check of the registers against the RTL proves
-  26,000 of its 26,674 compare points, and rests the other 674 (write data
-  registers of the tile macros) on 20,000 random cycles, in runs s2 and s3.
+* The sign-off command's check of the registers against the RTL leaves 674
+  of its 26,674 compare points (the registers behind the filters', lanes' and
+  post units' arithmetic, and the colour tile write data) to random cycles.
+  The project's equivalence step proves them at the outputs and macro pins
+  that they feed (Equivalence), not register by register.
 * After a reset in mid-traffic the testbench treats the pixels of pairs
   accepted in the last 160 cycles as unknown, so a pair written to a wrong
   pixel just before a reset goes unseen.
