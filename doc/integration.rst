@@ -37,7 +37,7 @@ sign-off run holds them to the layout it has just built.
        model, so both files hold one extraction
    * - ``zevio_tex_func.sdc``, ``zevio_tex_shift.sdc``
      - the block's constraints of each mode, written against the routed
-       layout, so that they stand without the helpers that
+       layout, so that they stand without the procedures that
        ``constraints/*.sdc`` source
    * - ``runs.csv``
      - the run table
