@@ -110,17 +110,20 @@ staging-report: $(BUILD)/3_place.odb
 
 # equivalence of the placed netlist and the RTL, with scan held off; the
 # checker refuses paths through links, so it runs in the real folder
-EQUIV_DIR = $(realpath $(BUILD))/equiv_$(EQUIV_STAGE)
 SS_LIBS = $(foreach vt,LVT SLVT,$(foreach group,SEQ_$(vt)_SS_nldm_220123.lib INVBUF_$(vt)_SS_nldm_220122.lib.gz \
 	SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz,\
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
-# the placed netlist by default; EQUIV_STAGE=6_final takes the final one
+# the placed netlist by default; EQUIV_STAGE=6_final takes the final one, and
+# EQUIV_RTL another RTL as the reference (EQUIV_NAME names its folder)
 EQUIV_STAGE ?= 3_place
+EQUIV_RTL ?= $(RTL)
+EQUIV_NAME ?= $(EQUIV_STAGE)
+EQUIV_DIR = $(realpath $(BUILD))/equiv_$(EQUIV_NAME)
 equiv: $(BUILD)/$(EQUIV_STAGE).v $(BUILD)/1_synth.v
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in $(LOGS)
-	$(call run_logged,$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SS_LIBS)) --remove-port scan_out -o $(EQUIV_DIR)/in/reference.v $(RTL),$(LOGS)/equiv_reference.log)
+	$(call run_logged,$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SS_LIBS)) --remove-port scan_out -o $(EQUIV_DIR)/in/reference.v $(EQUIV_RTL),$(LOGS)/equiv_reference_$(EQUIV_NAME).log)
 	python3 scripts/remove_port.py scan_out $(BUILD)/$(EQUIV_STAGE).v $(EQUIV_DIR)/in/placed.v
 	cp -r $(BUILD)/synth_stages $(EQUIV_DIR)/in/stages
 	@{ echo "input_paths:"; \
