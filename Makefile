@@ -18,7 +18,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 .PHONY: all synth floorplan place cts route hold-cells check-scan-enable flow-ci equiv early check-floorplan staging-report staging-report-final check-clock latency ci function \
 	gds lef lib netlist spef sdc picture placement-picture pin-table handoff views equiv-final eco signoff signoff-run project-checks check-views view-top \
-	ir-breakdown ir-map clean FORCE
+	ir-breakdown ir-map equiv-frozen register-names clean FORCE
 all: place check-floorplan staging-report
 
 synth: $(BUILD)/1_synth.v
@@ -151,11 +151,27 @@ signoff: gds lef lib netlist spef sdc picture
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
-project-checks: flow-ci check-floorplan staging-report staging-report-final check-clock check-scan-enable check-views view-top latency equiv equiv-final scan-sim reset-sim staging-netlist
+project-checks: register-names equiv-frozen flow-ci check-floorplan staging-report staging-report-final check-clock check-scan-enable check-views view-top latency equiv equiv-final scan-sim reset-sim staging-netlist
 
 # the equivalence step on the final netlist, with its hold cells and tree
 equiv-final:
 	$(MAKE) equiv EQUIV_STAGE=6_final
+
+# the equivalence step with the RTL of release 1.0 as the reference: the RTL
+# of 1.0.1 declares three register arrays packed and must not change function
+FROZEN_COMMIT := 449df07
+FROZEN_RTL_DIR := build/frozen_rtl
+equiv-frozen: $(BUILD)/3_place.v
+	@git cat-file -e $(FROZEN_COMMIT)^{commit} 2>/dev/null || { echo "commit $(FROZEN_COMMIT) is not in this clone's history"; exit 1; }
+	@rm -rf $(FROZEN_RTL_DIR) && mkdir -p $(FROZEN_RTL_DIR)
+	git archive $(FROZEN_COMMIT) rtl | tar -x -C $(FROZEN_RTL_DIR)
+	$(MAKE) equiv EQUIV_NAME=frozen_rtl \
+		EQUIV_RTL="$$(ls $(FROZEN_RTL_DIR)/rtl/*_pkg.sv) $$(ls $(FROZEN_RTL_DIR)/rtl/*.sv | grep -v '_pkg.sv$$')"
+
+# no register of the synthesized netlist is named by element and bit, which a
+# flattening reading of the RTL could not pair
+register-names: $(BUILD)/1_synth.v scripts/check_register_names.py
+	python3 -B scripts/check_register_names.py $< --liberty $(CELL_LIBERTY) $(MACRO_LIBERTY)
 
 # the staging-file report of the hand-off, from the logs of staging-report-final
 # and staging-netlist as they stand; RUN names the run in its title
@@ -213,7 +229,7 @@ view-top: $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib scripts/view_top.py scri
 
 # what every landing must pass
 ci: function
-	$(MAKE) latency place flow-ci check-floorplan staging-report equiv early
+	$(MAKE) latency place register-names flow-ci check-floorplan staging-report equiv early
 
 clean:
 	rm -rf $(BUILD)

@@ -89,7 +89,9 @@ module tex_aligner
   logic                   s7_valid;
   slot_t                  s7;
   table_t                 s7_table;
-  table_t                 s7_ahead_table [1:GRANT_PAIRS-1];
+  // the tables of the pairs behind the head, one packed array so that every
+  // reading of the RTL names its registers bit by bit, as synthesis does
+  table_t [GRANT_PAIRS-1:1] s7_ahead_table;
   logic                   s8_valid;
   logic [3:0][1:0]        s8_slot_valid;
   table_t                 s8_table;
@@ -102,7 +104,7 @@ module tex_aligner
   logic [3:0][1:0]          release_next;
   logic [3:0][GROUP_BITS-1:0] allocated;
   table_t                   next_table;
-  table_t                   next_ahead_table [1:GRANT_PAIRS-1];
+  table_t [GRANT_PAIRS-1:1] next_ahead_table;
 
   logic s5_clk;
   logic s6_clk;

@@ -39,6 +39,10 @@ module tex_lane
     logic [55:0] pixel;
   } queued_t;
 
+  // a channel's plane sum; the sums of the four channels form one packed array,
+  // so that every reading of the RTL names its registers bit by bit, as synthesis does
+  typedef logic signed [22:0] color_sum_t;
+
   logic [4:0]  pixel_x;
   logic [19:0] shifted_s;
   logic [19:0] shifted_t;
@@ -48,7 +52,7 @@ module tex_lane
   logic [6:0]  column_second;
   logic [6:0]  row_first;
   logic [6:0]  row_second;
-  logic signed [22:0] color_sum [4];
+  color_sum_t [3:0] color_sum;
   logic signed [30:0] depth_sum;
 
   logic        valid_s2;
@@ -60,7 +64,7 @@ module tex_lane
   logic [6:0]  row_second_s2;
   logic [7:0]  weight_s_s2;
   logic [7:0]  weight_t_s2;
-  logic signed [22:0] color_sum_s2 [4];
+  color_sum_t [3:0] color_sum_s2;
   logic signed [30:0] depth_sum_s2;
 
   logic [3:0][7:0] texel_word_next;

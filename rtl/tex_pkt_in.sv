@@ -65,7 +65,8 @@ module tex_pkt_in
   logic        port_command;
   logic        arrived;
 
-  packet_t     skid [2];
+  // two packets, one packed array so that every reading names its registers alike
+  packet_t [1:0] skid;
   logic [1:0]  skid_count;
   logic [1:0]  skid_count_next;
   logic        skid_slot;
