@@ -18,7 +18,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 .PHONY: all synth floorplan place cts route hold-cells check-scan-enable flow-ci equiv early check-floorplan staging-report staging-report-final check-clock latency ci function \
 	gds lef lib netlist spef sdc picture placement-picture pin-table handoff views equiv-final eco signoff signoff-run project-checks check-views view-top \
-	ir-breakdown ir-map equiv-frozen register-names clean FORCE
+	ir-breakdown ir-map equiv-frozen register-names pin-file clean FORCE
 all: place check-floorplan staging-report
 
 synth: $(BUILD)/1_synth.v
@@ -43,7 +43,7 @@ endef
 $(BUILD)/1_synth.sum: $(RTL) tools/synth.tcl $(SDC_FUNC) FORCE
 	$(call checksum,$^,$(PLATFORM_DIR) $(TOP) $(RTL) $(TOOL_VERSIONS))
 
-$(BUILD)/2_1_floorplan.sum: $(BUILD)/1_synth.v flow/setup.tcl $(LAYOUT_HOOKS) flow/floorplan.tcl flow/scan.tcl FORCE
+$(BUILD)/2_1_floorplan.sum: $(BUILD)/1_synth.v flow/setup.tcl $(LAYOUT_HOOKS) flow/floorplan.tcl flow/pins.tcl flow/scan.tcl FORCE
 	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
 
 $(BUILD)/2_3_pdn.sum: $(BUILD)/2_2_scan.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/pdn.tcl FORCE
@@ -167,6 +167,15 @@ equiv-frozen: $(BUILD)/3_place.v
 	git archive $(FROZEN_COMMIT) rtl | tar -x -C $(FROZEN_RTL_DIR)
 	$(MAKE) equiv EQUIV_NAME=frozen_rtl \
 		EQUIV_RTL="$$(ls $(FROZEN_RTL_DIR)/rtl/*_pkg.sv) $$(ls $(FROZEN_RTL_DIR)/rtl/*.sv | grep -v '_pkg.sv$$')"
+
+# the north and south pins of release 1.0, which every later layout keeps;
+# written from the release's LEF in the history, and committed
+pin-file: scripts/pin_file.py
+	@git cat-file -e $(FROZEN_COMMIT)^{commit} 2>/dev/null || { echo "commit $(FROZEN_COMMIT) is not in this clone's history"; exit 1; }
+	@mkdir -p build
+	git show $(FROZEN_COMMIT):views/$(TOP).lef > build/release_1_0.lef
+	python3 -B scripts/pin_file.py --lef build/release_1_0.lef --macro $(TOP) \
+		--source "the LEF of release 1.0 (commit $(FROZEN_COMMIT))" --out flow/pins.tcl
 
 # no register of the synthesized netlist is named by element and bit, which a
 # flattening reading of the RTL could not pair

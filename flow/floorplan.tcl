@@ -116,8 +116,6 @@ tapcell -distance 25 \
     -halo_width_x $halo -halo_width_y $halo
 
 # north and south streams over the middle third, clock reset and scan on the west
-set third [expr {$core_width / 3.0}]
-set middle [list [expr {$core_lx + $third}] [expr {$core_lx + 2 * $third}]]
 set north_pins {}
 set south_pins {}
 set west_pins {}
@@ -129,8 +127,6 @@ foreach bterm [$block getBTerms] {
         default { lappend west_pins $name }
     }
 }
-set_io_pin_constraint -pin_names $north_pins -region top:[join $middle -]
-set_io_pin_constraint -pin_names $south_pins -region bottom:[join $middle -]
 
 # west pins from the top down, the chains in order and the clock lowest,
 # just above the tile macro at mid-height
@@ -152,7 +148,25 @@ foreach name $west_order {
     place_pin -pin_name $name -layer M4 -location [list 0 $y] -pin_size {0.084 0.024} -force_to_die_boundary
     set y [expr {$y - $pitch}]
 }
-place_pins -hor_layers M4 -ver_layers M5
+
+# the north and south pins stand where release 1.0 put them, over the middle
+# third of their edges, so that every later layout keeps its slot in the chip
+source [file dirname [info script]]/pins.tcl
+set third [expr {$core_width / 3.0}]
+set middle [list [expr {$core_lx + $third}] [expr {$core_lx + 2 * $third}]]
+foreach {edge names} [list north $north_pins south $south_pins] {
+    foreach name $names {
+        set bterm [$block findBTerm $name]
+        set pins [$bterm getBPins]
+        if {[llength $pins] != 1} { error "pin $name is not placed by pins.tcl" }
+        set box [[lindex $pins 0] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set at_edge [expr {$edge eq "north" ? [$box yMax] == [[$block getDieArea] yMax] : [$box yMin] == 0}]
+        if {!$at_edge || $x < [lindex $middle 0] || $x > [lindex $middle 1]} {
+            error "pin $name lies outside the middle third of the $edge edge"
+        }
+    }
+}
 
 # placement regions along the data flow: the staging file north of the banks
 # and the post units over their tile macros, with the filters free to settle

@@ -2,12 +2,11 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/scan.tcl
 read_sdc $::env(FLOW_SDC)
 
-# the first placement keeps each unit in its region and finds the pins' order
-# along their edges; the timed placement then starts from it with the regions
+# the first placement keeps each unit in its region, by the pins that the
+# floorplan fixed; the timed placement then starts from it with the regions
 # lifted, so that they guide the units without fencing them
 set density 0.60
 global_placement -skip_io -density $density
-place_pins -hor_layers M4 -ver_layers M5
 
 foreach region [[ord::get_db_block] getRegions] {
     foreach group [$region getGroups] { odb::dbGroup_destroy $group }
