@@ -147,6 +147,29 @@ equiv: $(BUILD)/$(EQUIV_STAGE).v $(BUILD)/1_synth.v
 
 comma := ,
 
+# two netlists register by register, with scan held off and the scan outputs
+# taken off copies of both: EQUIV_GOLDEN against EQUIV_CANDIDATE
+equiv-netlists: $(EQUIV_GOLDEN) $(EQUIV_CANDIDATE)
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	python3 scripts/remove_port.py scan_out $(EQUIV_GOLDEN) $(EQUIV_DIR)/in/golden.v
+	python3 scripts/remove_port.py scan_out $(EQUIV_CANDIDATE) $(EQUIV_DIR)/in/candidate.v
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/golden.v']"; \
+	   echo "  - ['in/candidate.v']"; \
+	   echo "verilog_design1_top: '$(TOP)'"; \
+	   echo "verilog_design2_top: '$(TOP)'"; \
+	   echo "liberty_files: ['$(subst $() ,'$(comma) ',$(strip $(SS_LIBS)))']"; \
+	   echo "registers: paired"; \
+	   echo "golden_x: free"; \
+	   echo "clock: ['gpu_clk']"; \
+	   echo "constants: {scan_en: 0}"; \
+	   echo "ignored_cells: ['TAPCELL_ASAP7_75t_L']"; \
+	   echo "threads: $(THREADS)"; \
+	   echo "budget_wall_s: 3600"; \
+	   echo "report_json: report.json"; \
+	   echo "log_file: eqcheck.log"; } > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml
+
 # accept-to-tile-write latency, white-box, in the four-state simulator
 SIM := poppy sim
 latency:
