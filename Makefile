@@ -10,6 +10,12 @@ endif
 
 # packages first, then the units
 RTL ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# the RTL of release 1.0, read by the makes that equiv-frozen calls
+FROZEN_DIR := build/frozen
+ifeq ($(EQUIV_FROZEN),1)
+RTL := $(sort $(wildcard $(FROZEN_DIR)/rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(FROZEN_DIR)/rtl/*.sv)))
+endif
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 BUILD := build/flow
@@ -18,7 +24,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 .PHONY: all synth floorplan place cts route hold-cells check-scan-enable flow-ci equiv early check-floorplan staging-report staging-report-final check-clock latency ci function \
 	gds lef lib netlist spef sdc picture placement-picture pin-table handoff views equiv-final eco signoff signoff-run project-checks check-views view-top \
-	ir-breakdown ir-map equiv-frozen register-names pin-file clean FORCE
+	ir-breakdown ir-map equiv-frozen equiv-netlists register-names pin-file clean FORCE
 all: place check-floorplan staging-report
 
 synth: $(BUILD)/1_synth.v
@@ -157,16 +163,22 @@ project-checks: register-names equiv-frozen flow-ci check-floorplan staging-repo
 equiv-final:
 	$(MAKE) equiv EQUIV_STAGE=6_final
 
-# the equivalence step with the RTL of release 1.0 as the reference: the RTL
-# of 1.0.1 declares three register arrays packed and must not change function
+# the RTL of 1.0.1 against that of release 1.0, which declared three register
+# arrays unpacked: the RTL of 1.0 is synthesized by today's script (in
+# build/frozen) and proved equal to that netlist; today's synthesized netlist,
+# with those arrays' flops under their 1.0 names, is proved equal to it
+# register by register; and make equiv proves today's netlist equal to
+# today's RTL. Renaming changes no function.
 FROZEN_COMMIT := 449df07
-FROZEN_RTL_DIR := build/frozen_rtl
-equiv-frozen: $(BUILD)/3_place.v
+FROZEN_RULES := u_aligner.s7_ahead_table:24:1 u_lane0.color_sum_s2:23:0 u_lane1.color_sum_s2:23:0 u_pkt_in.skid:110:0
+equiv-frozen: $(BUILD)/1_synth.v scripts/rename_registers.py
 	@git cat-file -e $(FROZEN_COMMIT)^{commit} 2>/dev/null || { echo "commit $(FROZEN_COMMIT) is not in this clone's history"; exit 1; }
-	@rm -rf $(FROZEN_RTL_DIR) && mkdir -p $(FROZEN_RTL_DIR)
-	git archive $(FROZEN_COMMIT) rtl | tar -x -C $(FROZEN_RTL_DIR)
-	$(MAKE) equiv EQUIV_NAME=frozen_rtl \
-		EQUIV_RTL="$$(ls $(FROZEN_RTL_DIR)/rtl/*_pkg.sv) $$(ls $(FROZEN_RTL_DIR)/rtl/*.sv | grep -v '_pkg.sv$$')"
+	@rm -rf $(FROZEN_DIR)/rtl && mkdir -p $(FROZEN_DIR)
+	git archive $(FROZEN_COMMIT) rtl | tar -x -C $(FROZEN_DIR)
+	$(MAKE) equiv EQUIV_FROZEN=1 BUILD=$(FROZEN_DIR)/flow EQUIV_STAGE=1_synth EQUIV_NAME=frozen_rtl
+	python3 -B scripts/rename_registers.py $(BUILD)/1_synth.v $(FROZEN_DIR)/renamed.v $(addprefix --rule ,$(FROZEN_RULES))
+	$(MAKE) equiv-netlists EQUIV_GOLDEN=$(FROZEN_DIR)/flow/1_synth.v EQUIV_CANDIDATE=$(FROZEN_DIR)/renamed.v \
+		EQUIV_NAME=frozen_netlists
 
 # the north and south pins of release 1.0, which every later layout keeps;
 # written from the release's LEF in the history, and committed
