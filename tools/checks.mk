@@ -1,6 +1,6 @@
-CHECKS := build/checks
-CHECK_NETLIST ?= build/flow/6_final.v
-CHECK_SYNTH_NETLIST ?= build/flow/1_synth.v
+CHECKS := build/checks$(SUFFIX)
+CHECK_NETLIST ?= $(BUILD)/6_final.v
+CHECK_SYNTH_NETLIST ?= $(BUILD)/1_synth.v
 CHECK_PLATFORM ?= $(PLATFORM_DIR)
 CHECK_TIMEOUT := 900
 

@@ -5,7 +5,8 @@ SYNTH := gatesyn
 PNR := laypnr -threads $(THREADS) -no_splash -exit
 PNR_ROUTE := laypnr -threads 8 -no_splash -exit
 EQUIV := eqcheck
-PNR_ENV = FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_BUILD=$(BUILD) FLOW_SDC=$(SDC_FUNC) FLOW_TOOL_HOOKS=$(LAYOUT_HOOKS)
+PNR_ENV = FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_BUILD=$(BUILD) FLOW_SDC=$(SDC_FUNC) FLOW_TOOL_HOOKS=$(LAYOUT_HOOKS) \
+	$(if $(LEVEL_SETTINGS),FLOW_LEVEL_SETTINGS=$(LEVEL_SETTINGS))
 
 # the whole log goes to the file, and a failing step shows its tail
 define run_logged
