@@ -30,7 +30,7 @@ set pin_y [expr {[[[$block findBTerm gpu_clk] getBBox] yMin] / double($dbu)}]
 set middle_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
 set trunk_spacing 70.0
 set stops [expr {int(ceil($middle_x / $trunk_spacing))}]
-set trunk_buffer BUFx12f_ASAP7_75t_L
+set trunk_buffer BUFx12f_ASAP7_75t_$clock_flavour
 set net gpu_clk
 set trunk {}
 for {set stop 0} {$stop <= $stops} {incr stop} {
@@ -48,13 +48,15 @@ for {set stop 0} {$stop <= $stops} {incr stop} {
 set_dont_touch $trunk
 detailed_placement
 
-# the tree below the tap, lvt buffers only
-set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $tree_buffers {*}[hook_options clock_tree]
+# the tree below the tap, in buffers of the level's clock flavour; SLVT ones
+# are barred to the repairs again once the tree stands
+set tree_buffers [lmap cell {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f} { string cat $cell _ASAP7_75t_$clock_flavour }]
+if {$clock_flavour eq "SL"} { unset_dont_use $tree_buffers }
+clock_tree_synthesis -buf_list $tree_buffers {*}$clock_tree_options {*}[hook_options clock_tree]
 
 # each memory gets a leaf buffer of its own beside its clock pins, on the net
 # that feeds the nearest ungated leaf of the registers
-set memory_buffer BUFx12f_ASAP7_75t_L
+set memory_buffer BUFx12f_ASAP7_75t_$clock_flavour
 foreach iterm $memory_pins { dict lappend memories [[$iterm getInst] getName] $iterm }
 dict for {name pins} $memories {
     set leaf [memory_leaf [lindex $pins 0]]
@@ -70,6 +72,7 @@ dict for {name pins} $memories {
     puts "cts: $name clocked by [get_name $buffer] from [$parent getName]"
 }
 detailed_placement
+if {$clock_flavour eq "SL"} { set_dont_use $tree_buffers }
 
 restitch_scan_chains
 
@@ -83,6 +86,10 @@ report_clock_latency -scenes ff
 # repair at both corners, setup at SS and hold at FF; hold repair may use the
 # kit's delay cells, with which it took a third fewer cells than with buffers
 repair_timing -setup
+if {$slvt_margin ne ""} {
+    swap_to_slvt $slvt_margin $slvt_limit tree
+    repair_timing -setup
+}
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

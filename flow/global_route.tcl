@@ -16,6 +16,10 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup
+if {$slvt_margin ne ""} {
+    swap_to_slvt $slvt_margin $slvt_limit global_routes
+    repair_timing -setup
+}
 repair_timing -hold -hold_margin $hold_margin
 
 # scan_en and test_mode are constants in the functional mode, and the repairs

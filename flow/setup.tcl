@@ -72,11 +72,25 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
 
 # hold is repaired to this margin in ps at FF, at the tree, the global routes
 # and the extracted wires; a top reads hold inside a block a few ps worse than
-# the block alone, and the block keeps that margin for it
-set hold_margin 12
+# the block alone, and the block keeps about 12 ps for it in sign-off, which
+# reads up to 1.5 ps under the flow
+set hold_margin 13
 
 # cells the repairs may not use
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFL* DFFASRHQN* DHL* DLL* DFFHQx4*}
 
 # repairs for slew and load take lvt, and slvt stays where synthesis put it
 set_dont_use *_ASAP7_75t_SL
+
+# settings that a level may change, at the values of zevio_tex: the clock
+# tree's flavour, and slvt by the rule of flow/vt.tcl below a setup slack in ps
+set clock_flavour L
+set slvt_margin {}
+set slvt_limit 31.0
+
+# sign-off's extraction gave the far end of clock wires of 100 um and more up
+# to 9 ps more delay than the flow's, and hold at FF up to 8 ps less, so the
+# tree's wires are bounded to 60 um
+set clock_tree_options {-distance_between_buffers 60}
+if {[info exists ::env(FLOW_LEVEL_SETTINGS)]} { source $::env(FLOW_LEVEL_SETTINGS) }
+source [file dirname [info script]]/vt.tcl
