@@ -8,6 +8,14 @@ ifeq ($(PLATFORM_DIR),)
 $(error the ASAP7 platform is in neither $$FLOW_HOME/platforms/asap7 nor /opt/orfs/flow/platforms/asap7)
 endif
 
+# GRADE=1100 builds the 1.1 GHz grade zevio_tex_1100 from the same RTL and
+# pins, with its own constraints, flow settings and folders; without it the
+# targets build zevio_tex
+GRADE ?=
+SUFFIX := $(if $(GRADE),_$(GRADE))
+LEVEL := $(TOP)$(SUFFIX)
+LEVEL_SETTINGS := $(if $(GRADE),flow/grade$(SUFFIX).tcl)
+
 # packages first, then the units
 RTL ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
@@ -16,15 +24,15 @@ FROZEN_DIR := build/frozen
 ifeq ($(EQUIV_FROZEN),1)
 RTL := $(sort $(wildcard $(FROZEN_DIR)/rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(FROZEN_DIR)/rtl/*.sv)))
 endif
-SDC_FUNC := constraints/func.sdc
+SDC_FUNC := constraints/func$(SUFFIX).sdc
 SDC_SHIFT := constraints/shift.sdc
-BUILD := build/flow
+BUILD := build/flow$(SUFFIX)
 LOGS := $(BUILD)/logs
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 
 .PHONY: all synth floorplan place cts route hold-cells check-scan-enable flow-ci equiv early check-floorplan staging-report staging-report-final check-clock latency ci function \
 	gds lef lib netlist spef sdc picture placement-picture pin-table handoff views equiv-final eco signoff signoff-run project-checks check-views view-top \
-	ir-breakdown ir-map equiv-frozen equiv-netlists register-names pin-file clean FORCE
+	ir-breakdown ir-map equiv-frozen equiv-netlists register-names pin-file vt-census check-dropin signoff-level place-1100 signoff-1100 handoff-1100 grade-preview clean FORCE
 all: place check-floorplan staging-report
 
 synth: $(BUILD)/1_synth.v
@@ -49,32 +57,32 @@ endef
 $(BUILD)/1_synth.sum: $(RTL) tools/synth.tcl $(SDC_FUNC) FORCE
 	$(call checksum,$^,$(PLATFORM_DIR) $(TOP) $(RTL) $(TOOL_VERSIONS))
 
-$(BUILD)/2_1_floorplan.sum: $(BUILD)/1_synth.v flow/setup.tcl $(LAYOUT_HOOKS) flow/floorplan.tcl flow/pins.tcl flow/scan.tcl FORCE
+$(BUILD)/2_1_floorplan.sum: $(BUILD)/1_synth.v flow/setup.tcl $(LAYOUT_HOOKS) flow/floorplan.tcl flow/pins.tcl flow/scan.tcl $(LEVEL_SETTINGS) FORCE
 	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
 
-$(BUILD)/2_3_pdn.sum: $(BUILD)/2_2_scan.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/pdn.tcl FORCE
+$(BUILD)/2_3_pdn.sum: $(BUILD)/2_2_scan.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/pdn.tcl $(LEVEL_SETTINGS) FORCE
 	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
 
-$(BUILD)/3_1_global.sum: $(BUILD)/2_3_pdn.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/scan.tcl flow/global_place.tcl $(SDC_FUNC) FORCE
+$(BUILD)/3_1_global.sum: $(BUILD)/2_3_pdn.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/scan.tcl flow/global_place.tcl $(SDC_FUNC) $(LEVEL_SETTINGS) FORCE
 	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
 
-$(BUILD)/3_place.sum: $(BUILD)/3_1_global.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/place.tcl $(SDC_FUNC) FORCE
+$(BUILD)/3_place.sum: $(BUILD)/3_1_global.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/place.tcl $(SDC_FUNC) $(LEVEL_SETTINGS) FORCE
 	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
 
-$(BUILD)/4_cts.sum: $(BUILD)/3_place.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/clock.tcl flow/scan.tcl flow/cts.tcl $(SDC_FUNC) FORCE
+$(BUILD)/4_cts.sum: $(BUILD)/3_place.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/clock.tcl flow/scan.tcl flow/vt.tcl flow/cts.tcl $(SDC_FUNC) $(LEVEL_SETTINGS) FORCE
 	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
 
-$(BUILD)/5_1_grt.sum: $(BUILD)/4_cts.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/global_route.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
+$(BUILD)/5_1_grt.sum: $(BUILD)/4_cts.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/vt.tcl flow/global_route.tcl $(SDC_FUNC) $(SDC_SHIFT) $(LEVEL_SETTINGS) FORCE
 	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
 
-$(BUILD)/5_2_route.sum: $(BUILD)/5_1_grt.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/route.tcl $(SDC_FUNC) FORCE
+$(BUILD)/5_2_route.sum: $(BUILD)/5_1_grt.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/route.tcl $(SDC_FUNC) $(LEVEL_SETTINGS) FORCE
 	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
 
-$(BUILD)/6_final.sum: $(BUILD)/5_2_route.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/final.tcl $(SDC_FUNC) FORCE
+$(BUILD)/6_final.sum: $(BUILD)/5_2_route.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/final.tcl $(SDC_FUNC) $(LEVEL_SETTINGS) FORCE
 	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
 
 # repairs on the routed database, rerouted in place
-$(BUILD)/7_eco.sum: $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/setup.tcl $(LAYOUT_HOOKS) flow/eco.tcl $(SDC_FUNC) FORCE
+$(BUILD)/7_eco.sum: $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/setup.tcl $(LAYOUT_HOOKS) flow/eco.tcl $(SDC_FUNC) $(LEVEL_SETTINGS) FORCE
 	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
 
 # a routed layout merged with the kit's cells in KLayout
@@ -103,14 +111,14 @@ $(BUILD)/reports/placement.png: $(BUILD)/6_final.def scripts/placement_picture.p
 # rebuilds the layout. The second split feeds each memory at one node tied to
 # all of its M4 stripes, as the sign-off analysis does, and so reproduces its
 # figures; the first keeps the current spread along the stripes.
-SIGNOFF_OUT ?= build/signoff/$(TOP)
+SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 IR := $(BUILD)/reports/ir
 ir-breakdown:
 	@for file in $(BUILD)/6_final.odb $(SIGNOFF_OUT)/power/instances.tsv $(SIGNOFF_OUT)/ir/VDD.voltage.csv; do \
 		test -f $$file || { echo "$$file is missing"; exit 1; }; done
 	@mkdir -p $(IR)
 	$(call run_logged,$(PNR_ENV) FLOW_INPUT=$(BUILD)/6_final.odb FLOW_POWER=$(SIGNOFF_OUT)/power/instances.tsv \
-		FLOW_LIMITS=signoff/$(TOP).limits.toml FLOW_IR=$(IR) $(PNR) scripts/ir_grid.tcl,$(LOGS)/ir_grid.log)
+		FLOW_LIMITS=signoff/$(LEVEL).limits.toml FLOW_IR=$(IR) $(PNR) scripts/ir_grid.tcl,$(LOGS)/ir_grid.log)
 	@grep -h "^ir_grid" $(LOGS)/ir_grid.log
 	python3 -B scripts/ir_breakdown.py --ir $(IR) --reference $(SIGNOFF_OUT)/ir --rst $(IR)/ir_breakdown.rst \
 		| tee $(IR)/ir_breakdown.txt
@@ -146,18 +154,39 @@ early: $(BUILD)/3_place.def
 
 # the testbench, its coverage and mutants in the sign-off command
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function$(SUFFIX)
 
-# every stage to the layout and its views, then the sign-off command and the
-# project's own checks; -k runs both, and either fails the target
-signoff: gds lef lib netlist spef sdc picture
+# both levels, one after the other: for each, every stage to the layout and
+# its views, then the sign-off command and the level's own checks; either
+# level failing fails the target, after both have run
+signoff:
+	@status=0; \
+	$(MAKE) signoff-level GRADE= || status=1; \
+	$(MAKE) signoff-level GRADE=1100 || status=1; \
+	exit $$status
+
+# one level: -k runs the sign-off command and the checks, and either fails it
+signoff-level: gds lef lib netlist spef sdc picture
 	$(MAKE) -k signoff-run project-checks
+
+# the grade alone, to placement and to sign-off
+place-1100:
+	$(MAKE) GRADE=1100 place
+signoff-1100:
+	$(MAKE) signoff-level GRADE=1100
+handoff-1100:
+	$(MAKE) GRADE=1100 handoff
 
 # SIGNOFF_ARGS passes options such as --record to the sign-off command
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
-project-checks: register-names equiv-frozen flow-ci check-floorplan staging-report staging-report-final check-clock check-scan-enable check-views view-top latency equiv equiv-final scan-sim reset-sim staging-netlist
+# the checks of each level, and those of one: the RTL's latency and its
+# equivalence with release 1.0 belong to zevio_tex, which holds the RTL; the
+# grade is held to the slot of zevio_tex
+LEVEL_CHECKS := register-names flow-ci check-floorplan staging-report staging-report-final check-clock check-scan-enable \
+	check-views view-top equiv equiv-final scan-sim reset-sim staging-netlist vt-census
+project-checks: $(LEVEL_CHECKS) $(if $(GRADE),check-dropin,equiv-frozen latency)
 
 # the equivalence step on the final netlist, with its hold cells and tree
 equiv-final:
@@ -189,10 +218,29 @@ pin-file: scripts/pin_file.py
 	python3 -B scripts/pin_file.py --lef build/release_1_0.lef --macro $(TOP) \
 		--source "the LEF of release 1.0 (commit $(FROZEN_COMMIT))" --out flow/pins.tcl
 
+# the routed layout timed at the grade's period and port times, a report only:
+# failing endpoints by unit and slack, their cones, the staging group and the
+# paths from the ready and valid inputs
+grade-preview: $(BUILD)/6_final.odb $(BUILD)/6_final.spef scripts/grade_preview.tcl
+	$(call run_logged,$(PNR_ENV) FLOW_SDC=constraints/func_1100.sdc FLOW_PARASITICS=$(BUILD)/6_final.spef FLOW_INPUT=$(BUILD)/6_final.odb \
+		FLOW_PORTS='tfl_ready sts_ready pkt_valid' $(PNR) scripts/grade_preview.tcl,$(LOGS)/grade_preview.log)
+	@grep -h "^preview" $(LOGS)/grade_preview.log | grep -v port_stage
+
 # no register of the synthesized netlist is named by element and bit, which a
 # flattening reading of the RTL could not pair
 register-names: $(BUILD)/1_synth.v scripts/check_register_names.py
 	python3 -B scripts/check_register_names.py $< --liberty $(CELL_LIBERTY) $(MACRO_LIBERTY)
+
+# cells of the final netlist by threshold voltage, overall and in the staging
+# file; fails over the specification's 32% of SLVT cells
+vt-census: $(BUILD)/6_final.v scripts/vt_census.py
+	@mkdir -p $(CHECKS)
+	python3 -B scripts/vt_census.py $< --max-slvt 32 --prefix u_staging | tee $(CHECKS)/vt_census.log
+
+# the grade's LEF against the committed LEF of zevio_tex, whose slot it takes:
+# size, pins and their shapes, supply pins
+check-dropin: $(VIEWS)/$(TOP).lef scripts/check_dropin.py
+	python3 -B scripts/check_dropin.py --released views/$(TOP).lef --grade $< --macro $(TOP) | tee $(BUILD)/dropin.log
 
 # the staging-file report of the hand-off, from the logs of staging-report-final
 # and staging-netlist as they stand; RUN names the run in its title
@@ -203,23 +251,25 @@ staging-file-report:
 
 # the views that integration receives, from the layout that make signoff
 # builds; RUN names the run in runs/runs.csv, and RELEASE=1 needs a clean tree
-HANDOFF := build/handoff
+HANDOFF := build/handoff$(SUFFIX)
 handoff: gds lef lib netlist spef sdc staging-report-final staging-netlist
 	@test -n "$(RUN)" || { echo "name the run that made the layout: make handoff RUN=NAME"; exit 1; }
 	$(MAKE) staging-file-report RUN=$(RUN)
 	python3 -B scripts/handoff.py --out $(HANDOFF) --run $(RUN) $(if $(RELEASE),--clean) \
 		--note "The kit's extraction rules have one model, so both SPEF files hold one extraction." \
-		$(BUILD)/6_final.gds=$(TOP).gds $(VIEWS)/$(TOP).lef=$(TOP).lef \
-		$(VIEWS)/$(TOP)_ss.lib=$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib=$(TOP)_ff.lib \
-		$(BUILD)/6_final.v=$(TOP).v $(BUILD)/6_final.spef=$(TOP)_ss.spef $(BUILD)/6_final.spef=$(TOP)_ff.spef \
-		$(VIEWS)/func.sdc=$(TOP)_func.sdc $(VIEWS)/shift.sdc=$(TOP)_shift.sdc \
+		$(BUILD)/6_final.gds=$(LEVEL).gds $(VIEWS)/$(TOP).lef=$(LEVEL).lef \
+		$(VIEWS)/$(TOP)_ss.lib=$(LEVEL)_ss.lib $(VIEWS)/$(TOP)_ff.lib=$(LEVEL)_ff.lib \
+		$(BUILD)/6_final.v=$(LEVEL).v $(BUILD)/6_final.spef=$(LEVEL)_ss.spef $(BUILD)/6_final.spef=$(LEVEL)_ff.spef \
+		$(VIEWS)/func.sdc=$(LEVEL)_func.sdc $(VIEWS)/shift.sdc=$(LEVEL)_shift.sdc \
 		runs/runs.csv=runs.csv $(BUILD)/reports/staging_file_report.rst=staging_file_report.rst
 
 # the committed views of a release, copied from the layout just built; each
 # whole sign-off run holds them to the layout that it judges
 views: lef lib
 	@mkdir -p views
-	cp $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib views/
+	cp $(VIEWS)/$(TOP).lef views/$(LEVEL).lef
+	cp $(VIEWS)/$(TOP)_ss.lib views/$(LEVEL)_ss.lib
+	cp $(VIEWS)/$(TOP)_ff.lib views/$(LEVEL)_ff.lib
 
 # the hand-off views against the layout and each other: LEF size and pins,
 # and each timing model's ports, voltage, clock insertion and delays at its corner
@@ -234,7 +284,7 @@ check-views: check-clock $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(T
 # and timed there: setup with the SS model, hold with the FF model; the pins
 # that may lie on no timed path are the unread packet bits, the reset, the
 # test controls held at 0 and the scan outputs, which are 0 in functional mode
-VIEW_TOP := build/checks/view_top
+VIEW_TOP := build/checks$(SUFFIX)/view_top
 VIEW_TOP_UNTIMED := 'pkt_data\[(9[6-9]|10[0-9]|11[0-3])\]' rst_n scan_en test_mode 'scan_out\[[0-7]\]'
 view-top: $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib scripts/view_top.py scripts/view_top.tcl
 	@mkdir -p $(VIEW_TOP)
@@ -248,9 +298,11 @@ view-top: $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib scripts/view_top.py scri
 		grep -q "^view_top $$corner PASS" $(VIEW_TOP)/$$lower.log || status=1; \
 	done; exit $$status
 
-# what every landing must pass
+# what every landing must pass: zevio_tex to placement with its checks, and
+# the grade to placement with its early sign-off run
 ci: function
 	$(MAKE) latency place register-names flow-ci check-floorplan staging-report equiv early
+	$(MAKE) GRADE=1100 place register-names flow-ci check-floorplan staging-report early
 
 clean:
 	rm -rf $(BUILD)
