@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Hold a grade's LEF abstract to the released one that it must replace.
-
-The grade drops into the slot of the released block, so its abstract keeps the
-size, origin and class of the released macro, and every pin's name, direction,
-use, layers and shapes, supply pins too. Obstructions may differ, since the
-routing inside may. Any other difference fails, and each is listed.
-"""
 
 import argparse
 import sys
@@ -59,7 +52,7 @@ def compare(released, grade, show):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="hold a grade's LEF to the released one whose slot it takes")
     parser.add_argument("--released", required=True, help="the released abstract")
     parser.add_argument("--grade", required=True, help="the grade's abstract")
     parser.add_argument("--macro", required=True)

@@ -1,13 +1,4 @@
 #!/usr/bin/env python3
-"""Registers named by element and bit in a flat netlist.
-
-A register that the RTL declares as an unpacked array comes out of synthesis
-named by element and bit (u_aligner.s7_ahead_table[1][0]), while a reading of
-the RTL that flattens the array names it by one bit index
-(u_aligner.s7_ahead_table[24]); the two names then pair with nothing. The RTL
-declares every array of registers packed, and this check fails on any
-flip-flop or latch whose name ends in two or more indices.
-"""
 import argparse
 import re
 import sys
@@ -20,7 +11,7 @@ TWO_INDICES = re.compile(r"(\[\d+\]){2,}$")
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="fail on registers named by element and bit")
     parser.add_argument("netlist")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--show", type=int, default=5, help="names to print on a failure")

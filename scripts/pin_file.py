@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Write the place_pin commands that put a block's edge pins where a released
-LEF abstract has them, so that later layouts keep the released slot.
-
-Only pins on the edges named by --edges are written (the flow places the west
-pins itself, by rule); each must have one rectangle, on one layer, touching
-exactly that edge. Locations are pin centres in microns, as place_pin takes them.
-"""
 
 import argparse
 import sys
@@ -16,7 +9,7 @@ EDGES = ("north", "south", "west", "east")
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="place_pin commands from the edge pins of a released LEF")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--macro", required=True)
     parser.add_argument("--edges", nargs="+", default=["north", "south"], choices=EDGES)

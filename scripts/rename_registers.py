@@ -1,18 +1,4 @@
 #!/usr/bin/env python3
-"""Rename the bits of packed register arrays by element and bit, in copies of
-a netlist and of the synthesis stages that guide its proof.
-
-Release 1.0 declared three register arrays unpacked, and synthesis named their
-flops by element and bit (u_pkt_in.skid[1][5]); the RTL of 1.0.1 declares
-them packed, so the same flops carry one bit index (u_pkt_in.skid[115]). To
-prove the netlist of 1.0.1 against the RTL of 1.0, copies of it and of its
-synthesis stages take the names of 1.0: each rule UNIT.ARRAY:WIDTH:FIRST
-turns UNIT.ARRAY[k] (or UNIT/ARRAY[k]) into ARRAY[FIRST + k / WIDTH][k % WIDTH]
-wherever it stands. Only names change, so the function of the copy is that of
-the netlist, and the stages only guide the search of the proof. Every rule
-must rename a flop of the netlist, and no renamed instance may meet a name
-already in use.
-"""
 
 import argparse
 import collections
@@ -48,7 +34,7 @@ def rename(text, rules, seen):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="rename the flops of packed register arrays by element and bit")
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--rule", action="append", required=True,
