@@ -1,11 +1,25 @@
 set corners {SS FF}
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_sdc -mode func $::env(FLOW_SDC)
 set reports $build/reports
 file mkdir $reports
 
 detailed_route -output_drc $reports/5_2_route_drc.rpt -verbose 1
+
+# the repair on the extracted wires covers the shift mode too: on the global
+# routes the bypassed reset synchronizer's input looked 2.4 ps from missing
+# its functional bound, where sign-off reads 42.7 ps, so its hold in the shift
+# mode was left 5.5 ps short there
+read_sdc -mode shift [file join [file dirname $::env(FLOW_SDC)] shift.sdc]
+foreach corner {SS FF} {
+    set libraries [lmap library [get_libs *] {
+        set name [get_name $library]
+        if {[string match *_${corner}_* $name] || [string match fake* $name]} { set name } else continue
+    }]
+    define_scene shift_[string tolower $corner] -mode shift -liberty $libraries
+}
+source $platform/setRC.tcl
 
 # repair on extracted wires, routed again round by round: a step of the tool's
 # own, which takes the hold margin, the extraction rules and the report below
