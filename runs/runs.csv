@@ -1,9 +1,18 @@
-run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,staging_slack_ps,staging_area_um2,staging_slvt_pct,note
-p1,ee12a6d,placement,-44.1,-864.4,,,,37291,10047,134.2,977,0.0,first full-size placement at 1.0 GHz with scan and clock gates; staging depth 16
-p2,8483e97,placement,-32.6,-149.7,,,,40514,,121.1,1443.4,0.0,run-ahead scheduler and 24 staging entries
-s1,2057ee2,signoff,29.8,0,2.7,0,0,48941,11341,,,,first whole sign-off run: gatesim scan_out; rtl status bits; unread inputs; the staging report was not taken and the routed layout cannot be rebuilt (see s1r)
-s1r,2057ee2,placement,-14.1,-27.3,,,,40280,,92.2,1436.2,0.0,placement of s1's commit rebuilt from its committed flow for the staging report; the commit holds the flow only to placement
-s2,cf4bc72,signoff,39.2,0,4.5,0,0,48388,11389,82.1,1456.8,0.0,SIGNOFF PASS from a clean clone; IR 2.75%; RTL freeze
-s3,b45d11d,signoff,43.0,0,8.6,0,0,49961,11489,81.8,1452.0,0.0,SIGNOFF PASS from a clean clone; hold repaired to 12 ps; shader core ends reset with rst_n and the alternating conflict stream in the bench; IR 2.75%
-s4,7d4a07e,signoff,32.2,0,11.3,0,0,47139,11315,76.9,1452.0,0.0,SIGNOFF FAIL on the rtl check only (time-out; passed alone with patience 2); lock passed; scan_en free in shift; scan_out gated by test_mode; chains by clock leaf; via resistance in extraction; M7 straps over the tile macros; IR 1.29%; 4119 hold cells
-r1,449df07,signoff,32.2,0,11.3,0,0,47139,11315,76.9,1452.0,0.0,release 1.0: SIGNOFF PASS in make signoff and in signoff run --release (faults, rebuilt views, record); lock passed; layout of s4; handoff manifest in runs/r1_manifest.txt
+run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,staging_slack_ps,staging_area_um2,staging_slvt_pct,note
+p1,zevio_tex,ee12a6d,placement,-44.1,-864.4,,,,37291,10047,134.2,977,0.0,first full-size placement at 1.0 GHz with scan and clock gates; staging depth 16
+p2,zevio_tex,8483e97,placement,-32.6,-149.7,,,,40514,,121.1,1443.4,0.0,run-ahead scheduler and 24 staging entries
+s1,zevio_tex,2057ee2,signoff,29.8,0,2.7,0,0,48941,11341,,,,first whole sign-off run: gatesim scan_out; rtl status bits; unread inputs; the staging report was not taken and the routed layout cannot be rebuilt (see s1r)
+s1r,zevio_tex,2057ee2,placement,-14.1,-27.3,,,,40280,,92.2,1436.2,0.0,placement of s1's commit rebuilt from its committed flow for the staging report; the commit holds the flow only to placement
+s2,zevio_tex,cf4bc72,signoff,39.2,0,4.5,0,0,48388,11389,82.1,1456.8,0.0,SIGNOFF PASS from a clean clone; IR 2.75%; RTL freeze
+s3,zevio_tex,b45d11d,signoff,43.0,0,8.6,0,0,49961,11489,81.8,1452.0,0.0,SIGNOFF PASS from a clean clone; hold repaired to 12 ps; shader core ends reset with rst_n and the alternating conflict stream in the bench; IR 2.75%
+s4,zevio_tex,7d4a07e,signoff,32.2,0,11.3,0,0,47139,11315,76.9,1452.0,0.0,SIGNOFF FAIL on the rtl check only (time-out; passed alone with patience 2); lock passed; scan_en free in shift; scan_out gated by test_mode; chains by clock leaf; via resistance in extraction; M7 straps over the tile macros; IR 1.29%; 4119 hold cells
+r1,zevio_tex,449df07,signoff,32.2,0,11.3,0,0,47139,11315,76.9,1452.0,0.0,release 1.0: SIGNOFF PASS in make signoff and in signoff run --release (faults, rebuilt views, record); lock passed; layout of s4; handoff manifest in runs/r1_manifest.txt
+r101,zevio_tex,e13221f,signoff,43.9,0,4.2,0,0,,,,,,1.0.1 candidate: SIGNOFF PASS in make signoff and --release; rtl check passed without patience (602 s and 567 s); hold only +4.2 ps behind a 190 um clock net under a lane clock gate; not released (see runs/r101_candidate.rst)
+g1,zevio_tex_1100,70715f1+,signoff,18.3,0,6.8,0,0,49365,11488,83.0,,,"first grade layout: synthesis at 909 ps, SLVT clock tree, SLVT rule armed (swapped none); every check passed but rebuilt and record (nothing committed yet); hold +6.8 ps behind a 192 um clock net; staging slack by the flow"
+g2,zevio_tex_1100,70715f1+,timing,34.3,0,-0.3,,,,,,,,"clock wires under 60 um: functional hold +11.2 ps, insertion 284 ps; the reset synchronizer input missed hold in shift by 0.3 ps (reset bound 454.5 ps); staging not taken"
+g4,zevio_tex_1100,70715f1+,timing,26.3,0,10.6,,,,11468,81.6,,,reset bound 500 ps as in zevio_tex: slack passed in both modes; staging slack by the flow
+g5,zevio_tex_1100,70715f1+,timing,34.6,0,8.7,,,,,,,,clock wires under 100 um and hold margin 13 ps: insertion 245 ps but hold +8.7 ps; staging not taken
+z2,zevio_tex,e13221f+,timing,24.9,0,8.0,,,,,,,,zevio_tex with clock wires under 100 um: hold +8.0 ps; staging not taken
+z3,zevio_tex,851d9c6,timing,38.0,0,-5.5,,,,11520,,,,"clock wires under 60 um, hold margin 13 ps: functional hold +11.2 ps; the shift mode read -5.5 ps on the reset synchronizer input in the release run of 5543c7e (r11), which was stopped; staging not taken"
+g6,zevio_tex_1100,851d9c6,timing,26.3,0,11.3,,,,,,,,final grade settings before the shift-mode repair on routed wires: +11.3 ps in both modes; staging not taken
+z6,zevio_tex,326809d,timing,18.3,0,5.0,,,,,,,,"shift-mode hold repaired on the routed wires too: functional hold +11.2 ps, the reset synchronizer input +5.0 ps in shift (setup slack is its 500 ps bound); staging not taken"
