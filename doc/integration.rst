@@ -3,18 +3,23 @@ ZEVIO-TEX integration notes
 
 ZEVIO-TEX is delivered as one flat ASAP7 hard macro, instanced once per
 shader core. It abuts the shader core on its north edge and reaches the L2
-through repeaters on its south edge. This note gives what the chip level
-receives and what it must provide. Figures name the run that measured them;
-runs are listed in ``runs/runs.csv``.
+through repeaters on its south edge. It comes in two grades of the same RTL
+and slot: ``zevio_tex`` (release 1.0.1) at 1.0 GHz and ``zevio_tex_1100``
+(release 1.1) at 1.1 GHz. Both macros are named ``zevio_tex``, with the same
+outline, pins and supply pins, so either drops into the slot. This note gives
+what the chip level receives and what it must provide. Figures name the run
+that measured them; runs are listed in ``runs/runs.csv``.
 
 Hand-off views
 --------------
 
 ``make handoff RUN=NAME`` collects the views of the layout that
 ``make signoff`` builds into ``build/handoff``, with ``MANIFEST.txt`` giving
-each file's size and SHA-256, the commit and the run. The LEF and both timing
-models of a release are also committed under ``views/``, and every whole
-sign-off run holds them to the layout it has just built.
+each file's size and SHA-256, the commit and the run; ``make handoff-1100``
+does the same for the grade into ``build/handoff_1100``, whose files are named
+``zevio_tex_1100.*``. The LEF and both timing models of each grade are also
+committed under ``views/``, and every whole sign-off run holds them to the
+layout it has just built.
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +62,11 @@ Pins
 Every signal pin is on M4 (west edge) or M5 (north and south edges), and the
 supply pins are the straps on M8 and M9. The pin table, with each pin's edge,
 layer, center and size, is generated from the LEF of the release by
-``scripts/pin_table.py`` (``make pin-table``) into ``doc/pins.rst``.
+``scripts/pin_table.py`` (``make pin-table``) into ``doc/pins.rst``. The pins
+of both grades are those of release 1.0: the north and south pins are fixed
+from its LEF, and ``make check-dropin`` holds the grade's LEF to that of
+``zevio_tex`` (size, pins, directions, layers, shapes and supply pins; passed
+in run r12).
 
 .. list-table::
    :header-rows: 1
@@ -76,28 +85,42 @@ layer, center and size, is generated from the LEF of the release by
 Clock
 -----
 
-``gpu_clk`` is the block's only clock, at 1.0 GHz in functional mode and
-100 MHz in scan shift. Its tree starts at the pin. The chip's tree must bring
-the clock to the ``gpu_clk`` pin so that the shader core's and the L2
-repeaters' registers see it when the block's port registers do, that is the
-block's insertion delay after the pin's arrival:
+``gpu_clk`` is the block's only clock, at 1.0 GHz (``zevio_tex``) or 1.1 GHz
+(``zevio_tex_1100``) in functional mode and 100 MHz in scan shift. Its tree
+starts at the pin. The chip's tree must bring the clock to the ``gpu_clk`` pin
+so that the shader core's and the L2 repeaters' registers see it when the
+block's port registers do, that is the block's insertion delay after the
+pin's arrival. The grades differ here, so a chip that swaps one for the other
+must rebalance its tree by the difference:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 15 15 15 15
 
-   * - Figure, run s4
-     - SS
-     - FF
+   * - Figure, run r12
+     - 1.0.1, SS
+     - 1.0.1, FF
+     - 1.1, SS
+     - 1.1, FF
    * - mean insertion at the registers
-     - 275.1 ps
-     - 168.1 ps
+     - 330.4 ps
+     - 196.5 ps
+     - 281.7 ps
+     - 183.2 ps
    * - skew over all registers
-     - 30.3 ps
-     - 23.0 ps
+     - 33.6 ps
+     - 21.0 ps
+     - 24.7 ps
+     - 19.8 ps
    * - port registers, farthest from the mean
-     - 11.2 ps
-     - 8.0 ps
+     - 18.9 ps
+     - 12.0 ps
+     - 10.0 ps
+     - 11.5 ps
+
+Release 1.0 had 275.1 ps at SS and 168.1 ps at FF (run s4). Both grades bound
+the tree's wires to 60 um, which added insertion; the grade's tree is built of
+SLVT buffers, which took some of it back.
 
 The timing models carry the insertion in their clock tree path arcs, so a top
 timed with them balances to it.
@@ -135,18 +158,44 @@ needs.
      - 0 to 5 ns
      - 5 ns before the edge
 
-``rst_n`` is asynchronous in functional mode and reaches only the
-synchronizer. ``scan_en`` and ``test_mode`` are held at 0 in functional mode.
+The budgets are the same times for both grades, since the routes to both
+neighbours keep their length in the slot. ``rst_n`` is asynchronous in
+functional mode and reaches only the synchronizer, bounded to 500 ps in both
+grades. ``scan_en`` and ``test_mode`` are held at 0 in functional mode.
 
 Hold margin
 -----------
 
-Hold inside the block is repaired to 12 ps at FF over the 8 ps of
-uncertainty, because a top that times the block flat reads hold inside it a
-few ps worse than the block alone. Sign-off read +11.3 ps at FF in run s4,
-where the flow's own final report read +12.1 ps.
-The chip level keeps this margin for itself and needs no hold cells inside
-the block.
+Hold inside the block is repaired to 13 ps at FF over the 8 ps of
+uncertainty, in both grades and both modes, because a top that times the
+block flat reads hold inside it a few ps worse than the block alone. Release
+1.0 promised the chip about 12 ps for that (+11.3 ps in sign-off, run s4).
+In run r12 sign-off read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Hold at FF, run r12
+     - 1.0.1
+     - 1.1
+   * - functional mode, every register
+     - +11.2 ps
+     - +11.3 ps
+   * - shift mode, every register but one
+     - +11.2 ps
+     - +11.3 ps
+   * - shift mode, ``rst_n`` to the synchronizer's first flop
+     - +5.0 ps
+     - above +11.3 ps
+
+The one exception keeps less: in ``zevio_tex`` the input from ``rst_n`` to
+the bypassed reset synchronizer has only +5.0 ps of hold in the shift mode.
+Its padding also slows the functional reset paths, which keep +18.3 ps on
+their 500 ps bound. A tester or chip path that drives ``rst_n`` in the shift
+mode must not arrive earlier than the clock's mean arrival at the registers
+less 5 ps. The chip level keeps the margin for itself elsewhere and needs no
+hold cells inside the block.
 
 Reset
 -----
@@ -175,113 +224,201 @@ is not on a chain.
 The tester sets ``test_mode`` first and holds it for the whole test. It
 bypasses the reset synchronizer, so ``rst_n`` resets the logic directly, and
 lets each chain's last flop through to ``scan_out``. ``scan_en`` high shifts,
-and low captures. It must settle at the pin at least 1.2 ns before the next
-clock edge, counted against the clock's mean arrival at the registers, so that
-every flop and clock gate sees it (1,173.2 ps at SS and 670.6 ps at FF in run
-s4, by ``make check-scan-enable``); the shift mode gives it 5 ns. A change
-right at the clock's mean arrival still meets hold, by 22.8 ps at FF. ``scan_out`` is 0 whenever ``test_mode`` is
-low. After the test, ``scan_en`` and then ``test_mode`` return to 0, and the
+and low captures. It must settle at the pin at least 1.3 ns before the next
+clock edge in ``zevio_tex`` and 1.2 ns in ``zevio_tex_1100``, counted against
+the clock's mean arrival at the registers, so that every flop and clock gate
+sees it (1,244.2 ps at SS and 740.8 ps at FF for 1.0.1, 1,169.4 ps and 643.3
+ps for 1.1, run r12, by ``make check-scan-enable``); release 1.0 needed
+1.2 ns. The shift mode gives it 5 ns. A change right at the clock's mean
+arrival still meets hold, by 15.7 ps (1.0.1) and 14.2 ps (1.1) at FF.
+``scan_out`` is 0 whenever ``test_mode`` is low. After the test, ``scan_en`` and then ``test_mode`` return to 0, and the
 block must be reset through ``rst_n`` before functional use.
 
 Power
 -----
 
 The supply pins ``VDD`` and ``VSS`` are the straps on M8 and M9, with 13 pin
-shapes of each net on M9 at a 21.6 um pitch. At the workload of the
-testbench, at TT, the block takes 67.1 mW (run s4). Of that, 55.4 mW is the
-eight macros': 33.4 mW of their Liberty power and 22 mW that the sign-off
-configuration adds as an estimate, because the memories have typical views
-only.
-
-With each net fed ideally over its M9 pin shapes, the static drop inside the
-block is at most 7.8 mV on VDD (1.11% of 0.7 V) and 9.0 mV on VSS (1.29%),
-both at the east colour tile macro ``u_color1``, in run s4. This is the
-block's drop measured from its M9 pins. The chip grid's own drop to those
-pins comes on top of it: if the limit of 3% is to hold from the chip's bumps,
-the chip grid may drop at most 13.2 mV on VDD and 12.0 mV on VSS to the
-block's pins. The own analysis of run s4 (``make ir-breakdown``) gives the
-current that each M9 pin shape draws, for the chip grid's analysis; the M8
-pin shapes were not fed in either analysis.
+shapes of each net on M9 at a 21.6 um pitch, the same in both grades. At the
+workload of the testbench, at TT, sign-off reads (run r12):
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 22 18 22 18
+   :widths: 40 20 20 20
+
+   * - Power at TT
+     - 1.0 (s4)
+     - 1.0.1
+     - 1.1
+   * - whole block
+     - 67.1 mW
+     - 67.6 mW
+     - 74.2 mW
+   * - eight macros, Liberty and the configured estimate
+     - 55.4 mW
+     - 55.3 mW
+     - 60.8 mW
+   * - logic (flops and combinational cells)
+     -
+     - 8.6 mW
+     - 9.2 mW
+   * - clock tree
+     -
+     - 3.7 mW
+     - 4.2 mW
+   * - leakage, part of the whole
+     - 1.09 mW
+     - 1.09 mW
+     - 1.12 mW
+
+The macros' share rests on their typical views and on the estimate that the
+sign-off configuration adds (22 mW at 1.0 GHz, 24.2 mW at 1.1 GHz), because
+the memories have typical views only. The grade's SLVT cells (3.0% of its
+cells, the clock tree's buffers most of them) add 2.7% to the leakage.
+
+With each net fed ideally over its M9 pin shapes, the static drop inside the
+block is at most:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Rail, run r12
+     - 1.0.1
+     - 1.1
+   * - ``VDD``
+     - 7.8 mV (1.11% of 0.7 V)
+     - 8.6 mV (1.22%)
+   * - ``VSS``
+     - 9.0 mV (1.29%)
+     - 9.9 mV (1.42%)
+   * - left to the chip grid within 3%, ``VDD``
+     - 13.2 mV
+     - 12.4 mV
+   * - left to the chip grid within 3%, ``VSS``
+     - 12.0 mV
+     - 11.1 mV
+
+The worst node of both is at the east colour tile macro ``u_color1``. This is
+the block's drop measured from its M9 pins, and the chip grid's own drop to
+those pins comes on top of it. The grade draws about 10% more current, so the
+share of the 3% left to the chip grid is smaller for the grade than for
+``zevio_tex``: 0.8 mV less on ``VDD`` and 0.9 mV less on ``VSS``. A chip grid
+that just met the share of 1.0.1 would carry the grade's 10% more current
+too, and leave each of the grade's rails at about 3.3% in all. The
+own analysis of run r12 (``make ir-breakdown``) gives the current that each
+M9 pin shape draws, for the chip grid's analysis; the M8 pin shapes were not
+fed in either analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 14 14 16 14 14
 
    * - Pin
      - VDD strap x (um)
-     - VDD (mA)
+     - 1.0.1 (mA)
+     - 1.1 (mA)
      - VSS strap x (um)
-     - VSS (mA)
+     - 1.0.1 (mA)
+     - 1.1 (mA)
    * - 1
      - 8.76
-     - 13.07
+     - 13.08
+     - 14.42
      - 6.16
-     - 11.95
+     - 11.98
+     - 13.20
    * - 2
      - 30.36
-     - 11.37
+     - 11.40
+     - 12.55
      - 27.76
-     - 11.78
+     - 11.80
+     - 12.99
    * - 3
      - 51.96
-     - 2.44
+     - 2.60
+     - 2.63
      - 49.36
-     - 2.93
+     - 3.06
+     - 3.17
    * - 4
      - 73.56
-     - 4.02
+     - 4.12
+     - 4.45
      - 70.96
-     - 3.54
+     - 3.71
+     - 3.95
    * - 5
      - 95.16
-     - 7.46
+     - 7.63
+     - 8.41
      - 92.56
-     - 7.58
+     - 7.67
+     - 8.46
    * - 6
      - 116.76
-     - 7.93
+     - 7.76
+     - 8.50
      - 114.16
-     - 7.86
+     - 7.77
+     - 8.51
    * - 7
      - 138.36
-     - 3.67
+     - 3.81
+     - 4.21
      - 135.76
-     - 3.84
+     - 3.97
+     - 4.35
    * - 8
      - 159.96
-     - 8.08
+     - 7.79
+     - 8.64
      - 157.36
-     - 7.85
+     - 7.55
+     - 8.39
    * - 9
      - 181.56
-     - 7.37
+     - 7.62
+     - 8.47
      - 178.96
-     - 7.26
+     - 7.53
+     - 8.36
    * - 10
      - 203.16
-     - 3.70
+     - 3.75
+     - 4.24
      - 200.56
-     - 4.27
+     - 4.29
+     - 4.85
    * - 11
      - 224.76
-     - 2.65
+     - 2.79
+     - 2.92
      - 222.16
-     - 2.43
+     - 2.56
+     - 2.67
    * - 12
      - 246.36
-     - 11.54
+     - 11.71
+     - 12.75
      - 243.76
-     - 10.76
+     - 10.96
+     - 11.91
    * - 13
      - 267.96
-     - 12.58
+     - 12.55
+     - 13.80
      - 265.36
-     - 13.82
+     - 13.78
+     - 15.15
    * - total
      -
-     - 95.87
+     - 96.61
+     - 105.98
      -
-     - 95.87
+     - 96.61
+     - 105.98
+
 
 Latency
 -------

@@ -124,11 +124,18 @@ white-box. It counts the cycles from a pair accepted to the tile write of each
 of its pixels, on the densest conflict-free stream, and fails above 22. It was
 seen to fail with ``+limit=14``.
 
+``make register-names`` reads the synthesized netlist and fails on any flop
+or latch whose name ends in two indices, which a reading of the RTL that
+flattens unpacked arrays could not pair (Equivalence). It failed on the
+netlist of release 1.0 (388 registers in four arrays).
+
 Layout checks
 -------------
 
-Seven scripts hold the layout and its views to the plan. Each exits non-zero
-on a miss and was seen to fail on a changed input.
+Nine scripts hold the layout and its views to the plan. Each exits non-zero
+on a miss and was seen to fail on a changed input. Every check runs on each
+level, in its own folders (``GRADE=1100`` for the grade); the drop-in check is
+the grade's alone.
 
 .. list-table::
    :header-rows: 1
@@ -186,6 +193,18 @@ on a miss and was seen to fail on a changed input.
        scan outputs
      - the top's registers clocked 168.6 ps late (hold -132.8 ps at FF), and
        the scan outputs before they were allowed
+   * - ``make vt-census``
+     - the cells of the final netlist by threshold voltage, flops and
+       combinational cells apart and the staging file alone, and SLVT on at
+       most 32% of the cells (taps, fill and macros aside)
+     - the final netlist of release 1.0 with every LVT cell renamed to its
+       SLVT twin (100%)
+   * - ``make check-dropin``
+     - the grade's LEF abstract against the committed one of ``zevio_tex``:
+       size and origin, every pin's name, direction, use, layers and shapes,
+       the supply pins' shapes on M8 and M9
+     - the LEF of ``zevio_tex`` with the pin ``tfl_ready`` moved east by
+       0.144 um
 
 Gate-level checks
 -----------------
@@ -246,23 +265,51 @@ the synthesis stages as hints. On the final netlist of run s4 the proof took
 was reported not equivalent.
 
 The sign-off command's check of the final netlist against the RTL pairs the
-registers one to one and leaves 674 of its 26,674 compare points undecided,
-which it rests on 64 random runs of 20,000 cycles. They are the registers
+registers one to one by name. What it proves one to one is every output
+port, the next state of 25,976 of its 26,650 compare points, every
+register's clock, edge, reset and set, and every macro input. The other 674
+points rest on 64 random runs of 20,000 cycles. They are the registers
 behind the arithmetic that synthesis restructured: the interpolation and
 result registers of both filters (192), the colour and depth sums of both
-lanes (178), the source and colour registers of both post units (176) and the
-write data registers of the two colour tile macros (128). The next state of
-each is a multiply-add, which the netlist builds differently from the RTL,
-and a comparison register by register does not decide it in the command's
-time. The equivalence step above proves the final netlist at its outputs and
-at the macros' pins, which these registers feed, so their function is proved
-there. Neither check pairs their states one to one.
+lanes (178), the source and colour registers of both post units (176) and
+the write data registers of the two colour tile macros (128). The next state
+of each is a multiply-add, which the netlist builds differently from the
+RTL, and a comparison register by register does not decide it. The
+equivalence step above proves the final netlist at its outputs and at the
+macros' pins, which these registers feed, so their function is proved there.
+Neither check pairs their states one to one.
 
-In run s4 the sign-off check's register proof ran out of its time, and a
-second reading of the RTL, with different names for the array registers of
-the aligner and the lanes, left 88 registers without a partner. The same
-check passed alone on the same build with twice the time (``patience = 2``,
-now in the configuration).
+Release 1.0 declared three register arrays unpacked: the aligner's tables
+of the pairs behind the head (``s7_ahead_table``), the lanes' plane sums
+(``color_sum_s2``) and the packet input's skid buffer (``skid``). Synthesis
+named their flops by element and bit (``u_aligner.s7_ahead_table[1][0]``),
+but a reading of the RTL that flattens an unpacked array names them by one
+bit index (``u_aligner.s7_ahead_table[24]``). The sign-off check first tries
+its register proof on a plain reading of the RTL. Where that proof runs out
+of time, it falls back to an optimising reading, in which 168 registers (the
+aligner's 48 and the lanes' 120) had no partner, and the 88 registers that
+they feed were reported as differing. That failed run s4 and a clean clone
+of release 1.0, and it passed wherever the first proof finished in time.
+
+Release 1.0.1 declares the three arrays packed, so every reading names their
+flops bit by bit as synthesis does. ``make register-names`` fails on a
+synthesized netlist with a register named by element and bit (it found 388
+in four arrays in the netlist of release 1.0). ``make equiv-frozen`` proves
+the new RTL equal to that of release 1.0: the RTL of 1.0 is synthesized by
+the current script and proved equal to that netlist, and the netlist of the
+new RTL, with those arrays' flops renamed to their 1.0 names, is proved
+equal to it register by register. With ``make equiv`` on the new RTL this
+closes the chain, in about 30 s. The target failed as it should when one
+renaming rule was given the wrong width. The testbench, now part of the
+specification's lock, passed unchanged.
+
+The rtl check has no ``patience`` setting any more. On the layout of the
+first 1.0.1 candidate (commit e13221f) it passed alone in 326 s with little
+else running, and in 363 s beside a whole sign-off run of the grade,
+equivalence runs and a layout flow. In the release run r12 it passed in 832 s
+for ``zevio_tex`` and 830 s for the grade, each inside a whole sign-off run,
+with three DRC runs beside them on the 15 cores. Release 1.0 had needed 860 s
+with twice the time-outs.
 
 Figures
 -------
@@ -276,28 +323,31 @@ Figures
      - Source
    * - pair rate, conflict-free workload
      - 1.000
-     - sign-off run s4, commit 7d4a07e
+     - sign-off run r12, commit 7dbf22f
    * - pair rate, alternating conflict stream
      - 1.000
-     - sign-off run s4, commit 7d4a07e
+     - sign-off run r12, commit 7dbf22f
    * - accept to tile write, conflict-free
      - 15 cycles
-     - latency bench, run s4, commit 7d4a07e
+     - latency bench, run r12, commit 7dbf22f
    * - accept to tile write, two banks asked twice
      - 25 cycles
-     - latency bench, run s4, commit 7d4a07e
+     - latency bench, run r12, commit 7dbf22f
    * - line and branch coverage
      - 99.9%, 98.8%
-     - sign-off coverage check, run s4, commit 7d4a07e
+     - sign-off coverage check, run r12, commit 7dbf22f
    * - mutants caught
      - 100% of all (30 of 30), 100% of control (20 of 20)
-     - sign-off mutants check, run s4, commit 7d4a07e
+     - sign-off mutants check, run r12, commit 7dbf22f
    * - scan chains shifted, lengths
-     - 8 of 8, 1,069 to 1,070 flops
-     - scan check on run s4, commit 7d4a07e
+     - 8 of 8, 1,069 to 1,070 flops, in each grade
+     - scan check on run r12, commit 7dbf22f
    * - final netlist equal to the RTL
-     - proved in 18 s
-     - equivalence step on run s4, commit 7d4a07e
+     - proved, in each grade
+     - equivalence step on run r12, commit 7dbf22f
+   * - RTL equal to that of release 1.0
+     - proved through synthesis, about 30 s
+     - ``make equiv-frozen``, run r12, commit 7dbf22f
 
 Known weaknesses
 ----------------
@@ -313,10 +363,13 @@ Known weaknesses
   shape, and from below only on the alternating stream of the specification;
   how much run-ahead gains on other shapes is not checked.
 * The sign-off command's check of the registers against the RTL leaves 674
-  of its 26,674 compare points (the registers behind the filters', lanes' and
+  of its 26,650 compare points (the registers behind the filters', lanes' and
   post units' arithmetic, and the colour tile write data) to random cycles.
   The project's equivalence step proves them at the outputs and macro pins
   that they feed (Equivalence), not register by register.
+* The proof that the RTL of 1.0.1 equals that of release 1.0 runs through
+  synthesis and a renaming of 388 flops; it is not one proof between the two
+  RTL sources.
 * After a reset in mid-traffic the testbench treats the pixels of pairs
   accepted in the last 160 cycles as unknown, so a pair written to a wrong
   pixel just before a reset goes unseen.
