@@ -285,6 +285,7 @@ check-views: check-clock $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(T
 # that may lie on no timed path are the unread packet bits, the reset, the
 # test controls held at 0 and the scan outputs, which are 0 in functional mode
 VIEW_TOP := build/checks$(SUFFIX)/view_top
+VIEW_TOP_PERIOD := $(if $(GRADE),909,1000)
 VIEW_TOP_UNTIMED := 'pkt_data\[(9[6-9]|10[0-9]|11[0-3])\]' rst_n scan_en test_mode 'scan_out\[[0-7]\]'
 view-top: $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib scripts/view_top.py scripts/view_top.tcl
 	@mkdir -p $(VIEW_TOP)
@@ -292,7 +293,7 @@ view-top: $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib scripts/view_top.py scri
 		--untimed $(VIEW_TOP_UNTIMED) > $(VIEW_TOP)/view_top.v
 	@status=0; for corner in SS FF; do \
 		lower=$$(echo $$corner | tr A-Z a-z); \
-		FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_CORNER=$$corner FLOW_VIEW=$(VIEWS)/$(TOP)_$$lower.lib FLOW_TOP=$(VIEW_TOP)/view_top.v \
+		FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_CORNER=$$corner FLOW_PERIOD=$(VIEW_TOP_PERIOD) FLOW_VIEW=$(VIEWS)/$(TOP)_$$lower.lib FLOW_TOP=$(VIEW_TOP)/view_top.v \
 			FLOW_PINS=$(VIEW_TOP)/pins.txt sta -no_splash -exit scripts/view_top.tcl > $(VIEW_TOP)/$$lower.log 2>&1 || status=1; \
 		grep -h "^view_top" $(VIEW_TOP)/$$lower.log; \
 		grep -q "^view_top $$corner PASS" $(VIEW_TOP)/$$lower.log || status=1; \

@@ -16,7 +16,7 @@ read_liberty $::env(FLOW_VIEW)
 read_verilog $::env(FLOW_TOP)
 link_design view_top
 
-create_clock -name gpu_clk -period 1000 [get_ports gpu_clk]
+create_clock -name gpu_clk -period $::env(FLOW_PERIOD) [get_ports gpu_clk]
 set_clock_uncertainty -setup 30 [get_clocks gpu_clk]
 set_clock_uncertainty -hold 8 [get_clocks gpu_clk]
 set_timing_derate -early 0.95
