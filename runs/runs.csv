@@ -16,3 +16,5 @@ z2,zevio_tex,e13221f+,timing,24.9,0,8.0,,,,,,,,zevio_tex with clock wires under 
 z3,zevio_tex,851d9c6,timing,38.0,0,-5.5,,,,11520,,,,"clock wires under 60 um, hold margin 13 ps: functional hold +11.2 ps; the shift mode read -5.5 ps on the reset synchronizer input in the release run of 5543c7e (r11), which was stopped; staging not taken"
 g6,zevio_tex_1100,851d9c6,timing,26.3,0,11.3,,,,,,,,final grade settings before the shift-mode repair on routed wires: +11.3 ps in both modes; staging not taken
 z6,zevio_tex,326809d,timing,18.3,0,5.0,,,,,,,,"shift-mode hold repaired on the routed wires too: functional hold +11.2 ps, the reset synchronizer input +5.0 ps in shift (setup slack is its 500 ps bound); staging not taken"
+r12,zevio_tex,7dbf22f,signoff,18.3,0,5.0,0,0,48878,11520,53.6,1474.8,0.0,"release 1.0.1: SIGNOFF PASS in make signoff and in signoff run --release (faults, rebuilt views, record); lock passed; rtl check 832 s and 716 s without patience; worst setup is the reset bound (registers +38.0 ps), worst hold the reset synchronizer input in shift (functional +11.2 ps); handoff manifest in runs/r12_manifest.txt"
+r12,zevio_tex_1100,7dbf22f,signoff,26.3,0,11.3,0,0,49253,11487,96.6,1440.9,0.0,release 1.1 at 909 ps: SIGNOFF PASS in make signoff and in signoff run --release; drop-in check passed; SLVT 3.0%; 74.2 mW; IR 1.42%; handoff manifest in runs/r12_manifest_1100.txt

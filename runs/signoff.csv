@@ -2,16 +2,32 @@ name,figure,value
 zevio_tex,bench_alternate_pair_rate,1
 zevio_tex,bench_cycles,5166
 zevio_tex,bench_pair_rate,1
-zevio_tex,cell_area_um2,7294.17
+zevio_tex,cell_area_um2,7498.99
 zevio_tex,core_area_um2,18492
 zevio_tex,die_area_um2,19978.7
 zevio_tex,excepted_endpoints,4
 zevio_tex,exceptions,5
-zevio_tex,hold_slack_ns,0.011308
+zevio_tex,hold_slack_ns,0.004976
 zevio_tex,max_delays_ns,0.5
 zevio_tex,period_ns,1
-zevio_tex,power_mw,67.1086
-zevio_tex,setup_slack_ns,0.032234
-zevio_tex,synth_cells,37176
+zevio_tex,power_mw,67.6311
+zevio_tex,setup_slack_ns,0.018296
+zevio_tex,synth_cells,37160
 zevio_tex,timed_endpoints,45033
-zevio_tex,wire_length_um,458137
+zevio_tex,wire_length_um,465989
+zevio_tex_1100,bench_alternate_pair_rate,1
+zevio_tex_1100,bench_cycles,5166
+zevio_tex_1100,bench_pair_rate,1
+zevio_tex_1100,cell_area_um2,7466.58
+zevio_tex_1100,core_area_um2,18492
+zevio_tex_1100,die_area_um2,19978.7
+zevio_tex_1100,excepted_endpoints,4
+zevio_tex_1100,exceptions,5
+zevio_tex_1100,hold_slack_ns,0.011297
+zevio_tex_1100,max_delays_ns,0.5
+zevio_tex_1100,period_ns,0.909
+zevio_tex_1100,power_mw,74.1846
+zevio_tex_1100,setup_slack_ns,0.026331
+zevio_tex_1100,synth_cells,37873
+zevio_tex_1100,timed_endpoints,45033
+zevio_tex_1100,wire_length_um,441179
