@@ -208,6 +208,42 @@ Later changes
        is enabled, the macro models count their accesses and the testbench
        compares them with the reference model's bounds. No RTL change.
      - every bench run (the macro activity line), the sign-off mutants check
+   * - R18
+     - The rtl check of sign-off paired three unpacked register arrays only
+       in its first reading of the RTL; where that proof ran out of time, its
+       second reading named their flops by bit against synthesis's element
+       and bit, and release 1.0 failed on a clean clone.
+     - serious
+     - The arrays are declared packed (release 1.0.1), with no change of
+       function; the pins of the north and south edges are fixed where 1.0
+       put them.
+     - ``make register-names``, ``make equiv-frozen``, the rtl check without
+       ``patience`` in run r12
+   * - G1
+     - At 909 ps with the port budgets kept in ps, the 1.0 path from
+       ``tfl_ready`` to ``u_tile_if.spare_data[14]`` (88 ps of hold cells)
+       misses by about 60 ps.
+     - serious
+     - The grade keeps the port times; the ready inputs' fan-out is rebuilt
+       only if their paths still miss. The layout of 1.0.1 already had no
+       hold cell there (+16.8 ps at 909 ps), and the grade met with +33.7 ps.
+     - sign-off of ``zevio_tex_1100`` (run r12), the plan's grade section
+   * - G2
+     - The grade draws about 10% more current, so a chip grid sized to the
+       1.0 notes would leave about 3.3% of drop.
+     - serious
+     - The integration notes give the grade's own drop and current at each
+       supply pin and the smaller share left to the chip grid.
+     - sign-off IR of both grades and ``make ir-breakdown`` (run r12)
+   * - G3
+     - SLVT flops could cut the grade's hold to about +7 ps while sign-off
+       still passes, breaking the margin promised to the chip.
+     - serious
+     - The last hold repair comes after the last threshold-voltage change;
+       long clock wires, which sign-off's extraction reads slower, are
+       bounded to 60 um and hold is repaired to 13 ps in both grades.
+     - hold in both modes in sign-off (+11.3 ps for the grade, run r12) and
+       the hold-cell census
 
 Left unchecked by the review: the exit from scan mode while reset is held,
 clock gates against the synchronous reset, the timing of the cycle-14 blend

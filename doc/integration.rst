@@ -53,8 +53,11 @@ layout it has just built.
 ``make check-views`` reads the LEF against the die and the routed netlist,
 and each timing model against its corner. ``make view-top`` reads the two
 timing models into a small top with a register on every block pin and times
-it with an ideal clock: on the layout of run s4 setup had 515.7 ps of slack
-at SS and hold 35.9 ps at FF. The LEF has not been placed in a top floorplan.
+it with an ideal clock at the grade's period: in run r12 setup had 568.2 ps
+of slack at SS and hold 39.0 ps at FF for 1.0.1, and 511.6 ps and 36.6 ps for
+1.1 (timed after the run, once the check took the grade's period; the run
+itself timed the grade's models at 1,000 ps). The LEF has not been placed in
+a top floorplan.
 
 Pins
 ----
