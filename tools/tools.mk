@@ -48,9 +48,15 @@ $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.def &: $(BUILD)/5_2_route.sum
 	$(call run_logged,$(PNR_ENV) FLOW_INPUT=$(BUILD)/5_1_grt.odb $(PNR_ROUTE) flow/route.tcl,$(LOGS)/5_2_route.log)
 	@grep -h "^route:\|^worst slack\|^tns" $(LOGS)/5_2_route.log
 
+ifeq ($(ECO),1)
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(BUILD)/6_final.sum
+	$(call run_logged,$(PNR_ENV) FLOW_INPUT=$(ECO_START)/6_final.odb FLOW_ECO_EDITS=$(BUILD)/eco_edits.tcl FLOW_ECO_HOOKS=tools/eco_hooks.tcl $(PNR_ROUTE) flow/functional_eco.tcl,$(LOGS)/6_final.log)
+	@grep -h "^eco:\|^worst slack\|^tns\|^Design area" $(LOGS)/6_final.log
+else
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(BUILD)/6_final.sum
 	$(call run_logged,$(PNR_ENV) FLOW_INPUT=$(BUILD)/5_2_route.odb $(PNR) flow/final.tcl,$(LOGS)/6_final.log)
 	@grep -h "^worst slack\|^tns\|^Design area" $(LOGS)/6_final.log
+endif
 
 $(BUILD)/7_eco.odb $(BUILD)/7_eco.def $(BUILD)/7_eco.v $(BUILD)/7_eco.spef &: $(BUILD)/7_eco.sum
 	$(call run_logged,$(PNR_ENV) FLOW_INPUT=$(BUILD)/6_final.odb $(PNR_ROUTE) flow/eco.tcl,$(LOGS)/7_eco.log)
@@ -79,8 +85,8 @@ staging-report-final: $(BUILD)/6_final.odb $(BUILD)/6_final.spef
 	@grep -h "^staging_\|^design_" $(LOGS)/staging_report_final.log | tee $(BUILD)/staging_report_final.txt
 
 # clock insertion, skew and port-register skew after the tree and on the final wires
-check-clock: $(BUILD)/4_cts.odb $(BUILD)/6_final.odb $(BUILD)/6_final.spef
-	$(call run_logged,$(PNR_ENV) FLOW_PARASITICS=placement FLOW_INPUT=$(BUILD)/4_cts.odb $(PNR) scripts/check_clock.tcl,$(LOGS)/check_clock_cts.log)
+check-clock: $(CTS_ODB) $(BUILD)/6_final.odb $(BUILD)/6_final.spef
+	$(call run_logged,$(PNR_ENV) FLOW_PARASITICS=placement FLOW_INPUT=$(CTS_ODB) $(PNR) scripts/check_clock.tcl,$(LOGS)/check_clock_cts.log)
 	$(call run_logged,$(PNR_ENV) FLOW_PARASITICS=$(BUILD)/6_final.spef FLOW_INPUT=$(BUILD)/6_final.odb $(PNR) scripts/check_clock.tcl,$(LOGS)/check_clock_final.log)
 	@grep -h "^check\|^clock_\|^port_" $(LOGS)/check_clock_cts.log $(LOGS)/check_clock_final.log
 
@@ -95,18 +101,18 @@ check-scan-enable: $(BUILD)/6_final.odb $(BUILD)/6_final.spef
 	@grep -h "^check\|^scan_enable" $(LOGS)/scan_enable.log
 
 # checks on the layout
-flow-ci: $(BUILD)/3_1_global.odb
-	$(call run_logged,$(PNR_ENV) FLOW_INPUT=$(BUILD)/3_1_global.odb $(PNR) scripts/check_flow.tcl,$(LOGS)/check_flow_func.log)
-	$(call run_logged,$(PNR_ENV) FLOW_SDC=$(SDC_SHIFT) FLOW_INPUT=$(BUILD)/3_1_global.odb $(PNR) scripts/check_flow.tcl,$(LOGS)/check_flow_shift.log)
+flow-ci: $(GLOBAL_ODB)
+	$(call run_logged,$(PNR_ENV) FLOW_INPUT=$(GLOBAL_ODB) $(PNR) scripts/check_flow.tcl,$(LOGS)/check_flow_func.log)
+	$(call run_logged,$(PNR_ENV) FLOW_SDC=$(SDC_SHIFT) FLOW_INPUT=$(GLOBAL_ODB) $(PNR) scripts/check_flow.tcl,$(LOGS)/check_flow_shift.log)
 	@grep -h "^check" $(LOGS)/check_flow_func.log $(LOGS)/check_flow_shift.log
 
-check-floorplan: $(BUILD)/2_1_floorplan.odb $(BUILD)/3_place.odb
-	$(call run_logged,$(PNR_ENV) FLOW_CHECK=floorplan FLOW_INPUT=$(BUILD)/2_1_floorplan.odb $(PNR) scripts/check_floorplan.tcl,$(LOGS)/check_floorplan.log)
-	$(call run_logged,$(PNR_ENV) FLOW_CHECK=placed FLOW_INPUT=$(BUILD)/3_place.odb $(PNR) scripts/check_floorplan.tcl,$(LOGS)/check_placed.log)
+check-floorplan: $(FLOORPLAN_ODB) $(PLACED_ODB)
+	$(call run_logged,$(PNR_ENV) FLOW_CHECK=floorplan FLOW_INPUT=$(FLOORPLAN_ODB) $(PNR) scripts/check_floorplan.tcl,$(LOGS)/check_floorplan.log)
+	$(call run_logged,$(PNR_ENV) FLOW_CHECK=placed FLOW_INPUT=$(PLACED_ODB) $(PNR) scripts/check_floorplan.tcl,$(LOGS)/check_placed.log)
 	@grep -h "^check" $(LOGS)/check_floorplan.log $(LOGS)/check_placed.log
 
-staging-report: $(BUILD)/3_place.odb
-	$(call run_logged,$(PNR_ENV) FLOW_INPUT=$(BUILD)/3_place.odb $(PNR) scripts/staging_report.tcl,$(LOGS)/staging_report.log)
+staging-report: $(PLACED_ODB)
+	$(call run_logged,$(PNR_ENV) FLOW_INPUT=$(PLACED_ODB) $(PNR) scripts/staging_report.tcl,$(LOGS)/staging_report.log)
 	@grep -h "^staging_\|^design_" $(LOGS)/staging_report.log | tee $(BUILD)/staging_report.txt
 
 # equivalence of the placed netlist and the RTL, with scan held off; the
@@ -118,7 +124,7 @@ SS_LIBS = $(foreach vt,LVT SLVT,$(foreach group,SEQ_$(vt)_SS_nldm_220123.lib INV
 
 # the placed netlist by default; EQUIV_STAGE=6_final takes the final one, and
 # EQUIV_RTL another RTL as the reference (EQUIV_NAME names its folder)
-EQUIV_STAGE ?= 3_place
+EQUIV_STAGE ?= $(if $(ECO),6_final,3_place)
 EQUIV_RTL ?= $(RTL)
 EQUIV_NAME ?= $(EQUIV_STAGE)
 EQUIV_DIR = $(realpath $(BUILD))/equiv_$(EQUIV_NAME)
