@@ -133,17 +133,27 @@ Every packet is one 128-bit word. Bits 127:124 give its type.
    * - 6
      - fog and blend state
      - fog color, fog enable, blend enable
+   * - 7
+     - alpha state (release 1.2)
+     - alpha function and alpha reference
    * - 8
      - tile command
      - load, flush or clear the tile, then report
    * - 9
      - fill command
      - write words from the fill port into the texel buffer, then report
-   * - 0, 7, 10 to 15
+   * - 0, 10 to 15 (and 7 before release 1.2)
      - malformed
      - no effect but an error status word
 
 Bits that the tables below do not name are ignored.
+
+Releases differ in one point only. Release 1.2 of ``zevio_tex`` has the alpha
+test: type 7 is the alpha state packet and step 3 of the pixel operations
+applies. In releases 1.0.1 (``zevio_tex``) and 1.1 (``zevio_tex_1100``) type 7
+is malformed and there is no alpha test. A stream without a malformed packet
+therefore gives the same tiles, status words, macro accesses and cycles on
+all three, because the alpha state resets to ``always``.
 
 Fragment pair (type 1)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -175,7 +185,7 @@ The even pixel is at ``x = 2 * px`` and the odd one at ``x = 2 * px + 1``, so
 lane 0 owns the even columns of the tile and lane 1 the odd ones. An uncovered
 pixel reads no texel and writes nothing.
 
-State packets (types 2 to 6)
+State packets (types 2 to 7)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A state packet sets the primitive state for every pair accepted after it. It
@@ -265,6 +275,23 @@ a pair accepted after it the new one. Reset returns every field to 0.
    * - 33
      - ``blend_enable``
      - 1: source-alpha blend with the tile color
+
+.. list-table:: Alpha state (type 7, release 1.2)
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 2:0
+     - ``alpha_func``
+     - encoded as ``depth_func``: 0 always, 1 less, 2 equal, 3 less or
+       equal, 4 greater, 5 not equal, 6 greater or equal, 7 never
+   * - 15:8
+     - ``alpha_ref``
+     - the reference that ``src.A`` is compared with
+
+Type 6 keeps its fields and its ignored bits in release 1.2.
 
 Tile command (type 8)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -393,11 +420,17 @@ For each covered pixel, in this order:
    plane ``color`` if ``tex_enable`` is clear.
 2. If ``fog_enable`` is set, with ``f = z[23:16]``, each of R, G and B becomes
    ``lerp(src, fog_color, f)``. Alpha is kept.
-3. The depth test compares the pixel's ``z`` with the depth stored for the
+3. Release 1.2: the alpha test compares ``src.A`` with ``alpha_ref`` under
+   ``alpha_func``: ``always``, ``src.A < alpha_ref``, ``src.A == alpha_ref``,
+   ``src.A <= alpha_ref``, ``src.A > alpha_ref``, ``src.A != alpha_ref``,
+   ``src.A >= alpha_ref`` or ``never`` passes. A pixel that fails writes
+   nothing, neither color nor depth, whatever the depth test gives. Earlier
+   releases have no alpha test, which is the same as ``always``.
+4. The depth test compares the pixel's ``z`` with the depth stored for the
    pixel, ``zd``: ``always``, ``z < zd``, ``z == zd``, ``z <= zd``,
    ``z > zd``, ``z != zd``, ``z >= zd`` or ``never`` passes. A pixel that
    fails writes nothing.
-4. A pixel that passes writes its color: ``lerp(dst, src, src.A)`` for every
+5. A pixel that passes both tests writes its color: ``lerp(dst, src, src.A)`` for every
    channel, ``dst`` being the stored color, if ``blend_enable`` is set, else
    ``src``. If ``depth_write`` is set it also writes ``z`` and keeps the stored
    stencil.
@@ -503,7 +536,9 @@ Where requests meet
        Throughput).
    * - One pixel written by several pairs in flight
      - Every pair sees the tile as left by all pairs accepted before it, so
-       depth test and blend use the newest stored values.
+       depth test and blend use the newest stored values. A pixel that
+       fails the depth test, or in release 1.2 the alpha test, changes
+       nothing that a later pair sees.
    * - A read and a write of one tile word in one cycle
      - Internal. The pairs see the outcome of the row above.
    * - Fill against texel reads
@@ -560,15 +595,17 @@ one of the accesses below, each of one word.
      - each fill word with ``a[1:0] = b``
    * - Color macro of lane ``l``
      - each covered pixel of lane ``l``, and 128 words in every flush
-     - each covered pixel of lane ``l`` that passes the depth test, and
+     - each covered pixel of lane ``l`` that passes the depth test (and
+       in release 1.2 the alpha test), and
        128 words in every load and every clear
    * - Depth macro of lane ``l``
      - each covered pixel of lane ``l``, and 128 words in every flush
-     - each covered pixel of lane ``l`` that passes the depth test with
+     - each covered pixel of lane ``l`` that passes the depth test (and
+       in release 1.2 the alpha test) with
        ``depth_write`` set, and 128 words in every load and every clear
 
 A covered pixel reads both of its lane's macros whether or not it is
-textured, blended or depth tested. A pair reads each of its texel words
+textured, blended, alpha tested or depth tested. A pair reads each of its texel words
 (Throughput) once. A word that the pair before it also read is shared and not
 read again when the two pairs were accepted in consecutive cycles. It is read
 again when a state packet, a fill command, a tile command or a reset came
