@@ -95,6 +95,13 @@ hold-cells: $(BUILD)/6_final.odb $(BUILD)/6_final.spef
 	$(call run_logged,$(PNR_ENV) FLOW_PARASITICS=$(BUILD)/6_final.spef FLOW_INPUT=$(BUILD)/6_final.odb $(PNR) scripts/hold_cells.tcl,$(LOGS)/hold_cells.log)
 	@grep -h "^hold_cells" $(LOGS)/hold_cells.log
 
+# worst hold by the kind of path, both modes at FF, on the parasitics that a
+# sign-off run extracted (its folder in SIGNOFF_OUT); a report only
+hold-classes: $(BUILD)/6_final.odb
+	@test -f $(SIGNOFF_OUT)/parasitics/FF.spef || { echo "$(SIGNOFF_OUT)/parasitics/FF.spef is missing: run the sign-off command first"; exit 1; }
+	$(call run_logged,$(PNR_ENV) FLOW_PARASITICS=$(SIGNOFF_OUT)/parasitics/FF.spef FLOW_INPUT=$(BUILD)/6_final.odb $(PNR) scripts/hold_classes.tcl,$(LOGS)/hold_classes.log)
+	@grep -h "^hold_classes" $(LOGS)/hold_classes.log
+
 # scan_en in the shift mode: its tree, slack and settling time at SS and FF
 check-scan-enable: $(BUILD)/6_final.odb $(BUILD)/6_final.spef
 	$(call run_logged,$(PNR_ENV) FLOW_SDC=$(SDC_SHIFT) FLOW_PARASITICS=$(BUILD)/6_final.spef FLOW_INPUT=$(BUILD)/6_final.odb $(PNR) scripts/scan_enable.tcl,$(LOGS)/scan_enable.log)
