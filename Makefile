@@ -13,18 +13,38 @@ endif
 # targets build zevio_tex
 GRADE ?=
 SUFFIX := $(if $(GRADE),_$(GRADE))
-LEVEL := $(TOP)$(SUFFIX)
 LEVEL_SETTINGS := $(if $(GRADE),flow/grade$(SUFFIX).tcl)
 
 # packages first, then the units
-RTL ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_RELEASED := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL ?= $(RTL_RELEASED)
+
+# ECO=1 builds zevio_tex_eco1, release 1.2: the alpha-test ECO, a scripted stage
+# on the routed layout of zevio_tex (build/flow), from a copy of the RTL, model
+# and testbench to which make applies the patches in eco/
+ECO ?=
+ECO_SOURCES := build/eco1/src
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
+ECO_START := build/flow
+ifeq ($(ECO),1)
+SUFFIX := _eco1
+RTL := $(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,$(RTL_RELEASED))
+endif
+LEVEL := $(TOP)$(SUFFIX)
+
+# the layouts that the checks read before routing: the ECO level has only its
+# final layout, and its floorplan is that of zevio_tex
+PLACED_ODB = $(if $(ECO),$(BUILD)/6_final.odb,$(BUILD)/3_place.odb)
+GLOBAL_ODB = $(if $(ECO),$(BUILD)/6_final.odb,$(BUILD)/3_1_global.odb)
+FLOORPLAN_ODB = $(if $(ECO),$(ECO_START)/2_1_floorplan.odb,$(BUILD)/2_1_floorplan.odb)
+CTS_ODB = $(if $(ECO),$(BUILD)/6_final.odb,$(BUILD)/4_cts.odb)
 
 # the RTL of release 1.0, read by the makes that equiv-frozen calls
 FROZEN_DIR := build/frozen
 ifeq ($(EQUIV_FROZEN),1)
 RTL := $(sort $(wildcard $(FROZEN_DIR)/rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(FROZEN_DIR)/rtl/*.sv)))
 endif
-SDC_FUNC := constraints/func$(SUFFIX).sdc
+SDC_FUNC := constraints/func$(if $(GRADE),_$(GRADE)).sdc
 SDC_SHIFT := constraints/shift.sdc
 BUILD := build/flow$(SUFFIX)
 LOGS := $(BUILD)/logs
@@ -32,7 +52,8 @@ SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 
 .PHONY: all synth floorplan place cts route hold-cells check-scan-enable flow-ci equiv early check-floorplan staging-report staging-report-final check-clock latency ci function \
 	gds lef lib netlist spef sdc picture placement-picture pin-table handoff views equiv-final eco signoff signoff-run project-checks check-views view-top \
-	ir-breakdown ir-map equiv-frozen equiv-netlists register-names pin-file vt-census check-dropin signoff-level place-1100 signoff-1100 handoff-1100 grade-preview clean FORCE
+	ir-breakdown ir-map equiv-frozen equiv-netlists register-names pin-file vt-census check-dropin signoff-level place-1100 signoff-1100 handoff-1100 grade-preview \
+	eco-sources signoff-eco1 handoff-eco1 hold-classes clean FORCE
 all: place check-floorplan staging-report
 
 synth: $(BUILD)/1_synth.v
@@ -78,12 +99,50 @@ $(BUILD)/5_1_grt.sum: $(BUILD)/4_cts.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/vt.
 $(BUILD)/5_2_route.sum: $(BUILD)/5_1_grt.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/route.tcl $(SDC_FUNC) $(LEVEL_SETTINGS) FORCE
 	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
 
+ifeq ($(ECO),1)
+# the ECO level's final layout is the routed layout of zevio_tex with the
+# ECO's edits: the changed registers' cones of the new netlist copied in, cut
+# at nets of equal function, new flops on chains and leaves, dead cells swept
+$(ECO_START)/6_final.odb $(ECO_START)/6_final.v: FORCE
+	$(MAKE) ECO= $@
+
+$(BUILD)/eco_edits.tcl: $(ECO_START)/6_final.v $(BUILD)/1_synth.v scripts/eco_patch.py scripts/netlist.py scripts/scan_chains.py
+	python3 -B scripts/eco_patch.py --start $(ECO_START)/6_final.v --new $(BUILD)/1_synth.v --liberty $(CELL_LIBERTY) \
+		--tcl $@ --report $(BUILD)/eco_patch.rpt
+
+$(BUILD)/6_final.sum: $(ECO_START)/6_final.odb $(BUILD)/eco_edits.tcl flow/setup.tcl $(LAYOUT_HOOKS) tools/eco_hooks.tcl flow/functional_eco.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
+	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
+else
 $(BUILD)/6_final.sum: $(BUILD)/5_2_route.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/final.tcl $(SDC_FUNC) $(LEVEL_SETTINGS) FORCE
 	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
+endif
 
 # repairs on the routed database, rerouted in place
 $(BUILD)/7_eco.sum: $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/setup.tcl $(LAYOUT_HOOKS) flow/eco.tcl $(SDC_FUNC) $(LEVEL_SETTINGS) FORCE
 	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
+
+# the ECO's sources: the released RTL, model and testbench copied under
+# build/ and patched; a patch that needs fuzz or an offset to apply, or does
+# not apply, stops the build
+eco-sources: $(ECO_SOURCES)/applied
+
+$(ECO_SOURCES)/applied.sum: $(ECO_PATCHES) $(RTL_RELEASED) $(wildcard model/* tb/*) FORCE
+	$(call checksum,$^)
+
+$(ECO_SOURCES)/applied: $(ECO_SOURCES)/applied.sum
+	@rm -rf $(ECO_SOURCES)/rtl $(ECO_SOURCES)/model $(ECO_SOURCES)/tb
+	@cp -r rtl model tb $(ECO_SOURCES)/
+	@for patch in $(ECO_PATCHES); do \
+		echo "applying $$patch"; \
+		patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch -d $(ECO_SOURCES) < $$patch > $(ECO_SOURCES)/patch.log 2>&1 \
+			|| { cat $(ECO_SOURCES)/patch.log; echo "$$patch does not apply"; exit 1; }; \
+		! grep -h "offset\|fuzz" $(ECO_SOURCES)/patch.log || { echo "$$patch does not apply cleanly"; exit 1; }; \
+	done
+	@touch $@
+
+ifeq ($(ECO),1)
+$(RTL): $(ECO_SOURCES)/applied ;
+endif
 
 # a routed layout merged with the kit's cells in KLayout
 .PRECIOUS: $(BUILD)/%.gds.sum
@@ -153,16 +212,18 @@ early: $(BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def
 
 # the testbench, its coverage and mutants in the sign-off command
-function:
+function: $(if $(ECO),eco-sources)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function$(SUFFIX)
 
-# both levels, one after the other: for each, every stage to the layout and
-# its views, then the sign-off command and the level's own checks; either
-# level failing fails the target, after both have run
+# every level, one after the other: for each, every stage to the layout and
+# its views, then the sign-off command and the level's own checks; any level
+# failing fails the target, after all have run. The ECO level starts from the
+# layout that the first builds.
 signoff:
 	@status=0; \
 	$(MAKE) signoff-level GRADE= || status=1; \
 	$(MAKE) signoff-level GRADE=1100 || status=1; \
+	$(MAKE) signoff-level ECO=1 || status=1; \
 	exit $$status
 
 # one level: -k runs the sign-off command and the checks, and either fails it
@@ -177,20 +238,39 @@ signoff-1100:
 handoff-1100:
 	$(MAKE) GRADE=1100 handoff
 
+# release 1.2, the ECO level, to sign-off and hand-off
+signoff-eco1:
+	$(MAKE) signoff-level ECO=1
+handoff-eco1:
+	$(MAKE) ECO=1 handoff
+
 # SIGNOFF_ARGS passes options such as --record to the sign-off command
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+
+# the ECO's [frozen] table, whose exceptions are the cells that the ECO removed
+# and the flops that it added; make frozen-table writes it, and the ECO level's
+# checks hold the committed table to the layout just built
+FROZEN_TABLE := signoff/$(TOP)_eco1_frozen.toml
+.PHONY: frozen-table check-frozen-table
+frozen-table: $(BUILD)/6_final.def scripts/frozen_table.py
+	@test -n "$(ECO)" || { echo "the frozen table belongs to the ECO level: make frozen-table ECO=1"; exit 1; }
+	python3 -B scripts/frozen_table.py --start $(ECO_START)/6_final.def --final $< --clock-prefix eco1_clock --out $(FROZEN_TABLE)
+
+check-frozen-table: $(BUILD)/6_final.def scripts/frozen_table.py
+	python3 -B scripts/frozen_table.py --start $(ECO_START)/6_final.def --final $< --clock-prefix eco1_clock --out $(BUILD)/frozen_table.toml
+	diff -u $(FROZEN_TABLE) $(BUILD)/frozen_table.toml
 
 # the checks of each level, and those of one: the RTL's latency and its
 # equivalence with release 1.0 belong to zevio_tex, which holds the RTL; the
 # grade is held to the slot of zevio_tex
 LEVEL_CHECKS := register-names flow-ci check-floorplan staging-report staging-report-final check-clock check-scan-enable \
 	check-views view-top equiv equiv-final scan-sim reset-sim staging-netlist vt-census
-project-checks: $(LEVEL_CHECKS) $(if $(GRADE),check-dropin,equiv-frozen latency)
+project-checks: $(LEVEL_CHECKS) $(if $(GRADE),check-dropin,$(if $(ECO),check-dropin check-frozen-table latency,equiv-frozen latency))
 
 # the equivalence step on the final netlist, with its hold cells and tree
 equiv-final:
-	$(MAKE) equiv EQUIV_STAGE=6_final
+	$(MAKE) equiv EQUIV_STAGE=6_final EQUIV_NAME=6_final
 
 # the RTL of 1.0.1 against that of release 1.0, which declared three register
 # arrays unpacked: the RTL of 1.0 is synthesized by today's script (in
@@ -299,11 +379,13 @@ view-top: $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib scripts/view_top.py scri
 		grep -q "^view_top $$corner PASS" $(VIEW_TOP)/$$lower.log || status=1; \
 	done; exit $$status
 
-# what every landing must pass: zevio_tex to placement with its checks, and
-# the grade to placement with its early sign-off run
+# what every landing must pass: zevio_tex to placement with its checks, the
+# grade to placement with its early sign-off run, and the ECO's testbench,
+# coverage and mutants on its patched RTL
 ci: function
 	$(MAKE) latency place register-names flow-ci check-floorplan staging-report equiv early
 	$(MAKE) GRADE=1100 place register-names flow-ci check-floorplan staging-report early
+	$(MAKE) ECO=1 function
 
 clean:
 	rm -rf $(BUILD)

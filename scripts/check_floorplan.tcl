@@ -148,7 +148,8 @@ if {$stage eq "floorplan"} {
     set aspect [expr {double([$core dx]) / [$core dy]}]
     check [expr {abs($aspect - $aspect_target) <= 0.1}] [format "core %.2f x %.2f um, aspect %.2f" [microns [$core dx]] [microns [$core dy]] $aspect]
 } else {
-    # each chain from scan_in[i] to scan_out[i], through scan inputs and buffers
+    # each chain from scan_in[i] to scan_out[i], through scan inputs and
+    # buffers, hold cells among them once the layout is routed
     set scan_flops 0
     foreach inst [$block getInsts] {
         if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
@@ -161,7 +162,7 @@ if {$stage eq "floorplan"} {
             set master [[$inst getMaster] getName]
             if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
                 lappend found [list $inst [[$inst findITerm QN] getNet]]
-            } elseif {[regexp {^(BUF|INV)} $master]} {
+            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
                 lappend found {*}[next_scan_input [[$inst findITerm Y] getNet]]
             }
         }
@@ -174,7 +175,7 @@ if {$stage eq "floorplan"} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            set through [expr {[regexp {^(BUF|INV)} $master] || ([regexp {^AND2} $master] && [[$iterm getMTerm] getName] eq "A")}]
+            set through [expr {[regexp {^(BUF|INV|HB)} $master] || ([regexp {^AND2} $master] && [[$iterm getMTerm] getName] eq "A")}]
             if {[$iterm isInputSignal] && $through} {
                 if {[reaches_port [[$inst findITerm Y] getNet] $name]} { return 1 }
             }
@@ -231,7 +232,7 @@ if {$stage eq "floorplan"} {
         foreach iterm $loads {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[string match BUF* $master]} {
+            if {[regexp {^(BUF|HB)} $master]} {
                 follow_tree [[$inst findITerm Y] getNet] $inverted
             } elseif {[regexp {^(CK)?INV} $master]} {
                 follow_tree [[$inst findITerm Y] getNet] [expr {!$inverted}]
