@@ -91,9 +91,11 @@ proc eco_beside {name partner} {
 
 source $::env(FLOW_ECO_EDITS)
 
-# A new flop on a leaf that a clock buffer drives goes on a buffer of its own,
-# a copy of the leaf's buffer on the same input net: the leaf keeps its load
-# and slew, and the new flops see the leaf's clock within a few ps.
+# A new flop on a leaf that a clock buffer drives goes on a buffer of its own
+# on the same input net: the leaf keeps its load and slew, and the new flops
+# see the leaf's clock within a few ps. It is a BUFx12f, larger than most of
+# the tree's leaf buffers, because it stands between the trunk and flops that
+# may lie apart.
 set clock_buffers [dict create]
 foreach inst $new_cells {
     if {![[$inst getMaster] isSequential]} continue
@@ -109,7 +111,7 @@ foreach inst $new_cells {
         set index [expr {[dict size $clock_buffers] + 1}]
         set net [odb::dbNet_create $block eco1_clock_net$index]
         $net setSigType CLOCK
-        eco_cell eco1_clock$index [[$driver getMaster] getName]
+        eco_cell eco1_clock$index BUFx12f_ASAP7_75t_L
         set buffer [$block findInst eco1_clock$index]
         set trunk [[$driver findITerm A] getNet]
         [$buffer findITerm A] connect $trunk
@@ -208,21 +210,6 @@ foreach inst $new_cells {
         $inst setPlacementStatus PLACED
         dict set placed $inst 1
     }
-}
-# a leaf buffer of new flops stands among them, so that its leaf stays short
-foreach net [dict values $clock_buffers] {
-    set xs {}
-    set ys {}
-    set buffer NULL
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set buffer [$iterm getInst]; continue }
-        set box [[$iterm getInst] getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-    $buffer setPlacementStatus PLACED
-    dict set placed $buffer 1
 }
 set pending [lmap inst $new_cells { if {[dict exists $placed $inst]} continue; set inst }]
 for {set round 0} {$round < 60 && [llength $pending] > 0} {incr round} {
