@@ -95,6 +95,13 @@ hold-cells: $(BUILD)/6_final.odb $(BUILD)/6_final.spef
 	$(call run_logged,$(PNR_ENV) FLOW_PARASITICS=$(BUILD)/6_final.spef FLOW_INPUT=$(BUILD)/6_final.odb $(PNR) scripts/hold_cells.tcl,$(LOGS)/hold_cells.log)
 	@grep -h "^hold_cells" $(LOGS)/hold_cells.log
 
+# worst setup at SS into the groups of registers that the ECO touches, on the
+# parasitics that a sign-off run extracted (its folder in SIGNOFF_OUT); a report only
+setup-groups: $(BUILD)/6_final.odb
+	@test -f $(SIGNOFF_OUT)/parasitics/SS.spef || { echo "$(SIGNOFF_OUT)/parasitics/SS.spef is missing: run the sign-off command first"; exit 1; }
+	$(call run_logged,$(PNR_ENV) FLOW_PARASITICS=$(SIGNOFF_OUT)/parasitics/SS.spef FLOW_INPUT=$(BUILD)/6_final.odb $(PNR) scripts/setup_groups.tcl,$(LOGS)/setup_groups.log)
+	@grep -h "^setup_groups" $(LOGS)/setup_groups.log
+
 # worst hold by the kind of path, both modes at FF, on the parasitics that a
 # sign-off run extracted (its folder in SIGNOFF_OUT); a report only
 hold-classes: $(BUILD)/6_final.odb
