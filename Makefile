@@ -53,7 +53,7 @@ SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 .PHONY: all synth floorplan place cts route hold-cells check-scan-enable flow-ci equiv early check-floorplan staging-report staging-report-final check-clock latency ci function \
 	gds lef lib netlist spef sdc picture placement-picture pin-table handoff views equiv-final eco signoff signoff-run project-checks check-views view-top \
 	ir-breakdown ir-map equiv-frozen equiv-netlists register-names pin-file vt-census check-dropin signoff-level place-1100 signoff-1100 handoff-1100 grade-preview \
-	eco-sources signoff-eco1 handoff-eco1 hold-classes clean FORCE
+	eco-sources signoff-eco1 handoff-eco1 hold-classes setup-groups clean FORCE
 all: place check-floorplan staging-report
 
 synth: $(BUILD)/1_synth.v

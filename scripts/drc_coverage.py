@@ -171,6 +171,7 @@ def main():
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"), help="um")
     parser.add_argument("--def", dest="def_path", type=Path, help="placed layout, to name the macros over unchecked windows")
     parser.add_argument("--lef", nargs="+", type=Path, default=[], help="LEF of those macros")
+    parser.add_argument("--needed", type=Path, help="windows that must be checked, one name a line, such as an ECO's")
     options = parser.parse_args()
     macros = macro_boxes(options.def_path, options.lef) if options.def_path else {}
 
@@ -189,6 +190,15 @@ def main():
             print(f"    {item.get('status')} {item.get('name')}: {item.get('text')}")
         print(f"  new {len(added)}: {names(added)}")
         print(f"  covered so far {len(covered)} of {grid.columns * grid.rows}")
+
+    if options.needed:
+        wanted = {line.strip() for line in options.needed.read_text().split() if line.strip()}
+        known = {name(cell) for cell in grid.cells()}
+        if not wanted or wanted - known:
+            fail(f"{options.needed}: no window names, or names off the grid: {sorted(wanted - known)[:4]}")
+        checked = {name(cell) for cell in covered} & wanted
+        print(f"needed {len(wanted)}, checked {len(checked)}, unchecked {len(wanted - checked)}: "
+              f"{' '.join(sorted(wanted - checked, key=lambda text: tuple(int(n) for n in re.findall(r'[0-9]+', text))))}")
 
     missing = set(grid.cells()) - covered
     print(f"\ncovered {len(covered)} of {grid.columns * grid.rows} windows "
