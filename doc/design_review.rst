@@ -244,6 +244,54 @@ Later changes
        bounded to 60 um and hold is repaired to 13 ps in both grades.
      - hold in both modes in sign-off (+11.3 ps for the grade, run r12) and
        the hold-cell census
+   * - E1
+     - Alpha fields in bits of the fog and blend state that 1.0.1 ignores
+       would be set at random by a shader core built to 1.0.1, and one type 6
+       packet in eight would set ``never`` and drop pixels that 1.0.1 writes.
+     - serious
+     - The alpha state is packet type 7, malformed until release 1.2; type 6
+       is unchanged. The patched testbench sends its malformed packets as
+       types 0 and 10 to 15.
+     - the released runs on the ECO's RTL and netlists, each held to a
+       cycle-by-cycle port and macro signature of release 1.0.1's RTL
+       (sign-off bench and gatesim of ``zevio_tex_eco1``)
+   * - E2
+     - A new state flop on another stage's clock leaf loads the state of a
+       younger pair while an older pair waits in the grant queue, and the
+       older pair's pixels are dropped.
+     - serious
+     - Each new flop goes on a leaf of its own stage's gated clock net.
+     - equivalence of the ECO netlist (sign-off equiv and rtl), and
+       ``+test=alpha``, which changes the alpha state between pairs that wait
+       behind bank conflicts
+   * - E3
+     - About 180 new flops on the nearest chains would lengthen two or three
+       chains by tens of flops.
+     - serious
+     - The new flops are dealt out over the leaves of their clock net and
+       shared out among the chains by count, each beside a flop of its own
+       leaf; released flops move to a shorter chain only beside a flop of
+       their own leaf.
+     - ``make scan-sim ECO=1`` and ``make check-floorplan ECO=1``
+   * - E4
+     - Gating the write registers' clock enable with the alpha result makes
+       every write data, address and group register of both tile sides a
+       changed register, and the ECO would rebuild both post units' back end
+       on the tile write path.
+     - serious
+     - The alpha result gates the write request registers of the tile macro
+       wrappers and the forwarding flags only; the write data registers and
+       their clock gates keep their function.
+     - the frozen check's cells added and removed, equivalence, and setup on
+       the tile write paths against 1.0.1
+   * - E5
+     - A configuration that includes another level's locked limits fails the
+       lock check, and freezing every supply layer freezes the M1 and M2
+       wiring that the first new flop needs.
+     - serious
+     - ``zevio_tex_eco1`` includes its own locked limits, those of
+       ``zevio_tex``; the frozen layers are M8, M9, V7 and V8.
+     - the lock and frozen checks of ``zevio_tex_eco1``
 
 Left unchecked by the review: the exit from scan mode while reset is held,
 clock gates against the synchronous reset, the timing of the cycle-14 blend

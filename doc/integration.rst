@@ -5,8 +5,11 @@ ZEVIO-TEX is delivered as one flat ASAP7 hard macro, instanced once per
 shader core. It abuts the shader core on its north edge and reaches the L2
 through repeaters on its south edge. It comes in two grades of the same RTL
 and slot: ``zevio_tex`` (release 1.0.1) at 1.0 GHz and ``zevio_tex_1100``
-(release 1.1) at 1.1 GHz. Both macros are named ``zevio_tex``, with the same
-outline, pins and supply pins, so either drops into the slot. This note gives
+(release 1.1) at 1.1 GHz. Release 1.2 (level ``zevio_tex_eco1``) is release
+1.0.1 with the alpha test added as a functional ECO on its layout; only 1.2
+has the alpha test (section Release 1.2). All three macros are named
+``zevio_tex``, with the same outline, pins and supply pins, so any of them
+drops into the slot. This note gives
 what the chip level receives and what it must provide. Figures name the run
 that measured them; runs are listed in ``runs/runs.csv``.
 
@@ -432,3 +435,68 @@ accepted can wait in the scheduler, and the write came up to 25 cycles after
 acceptance in the latency bench (two banks asked twice in every pair). A
 tile-hazard scoreboard that must cover streams with conflicts has to allow
 for that.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the alpha test of the interface specification to release
+1.0.1: the alpha state packet (type 7) sets a function and a reference, and a
+pixel whose source alpha fails the test writes neither color nor depth. The
+grade ``zevio_tex_1100`` keeps the function of release 1.1, in which type 7 is
+malformed. A shader core built to 1.0.1 sees no difference as long as it
+sends no malformed packet: the alpha state resets to ``always``, and every
+such stream gives the same tiles, status words, macro accesses and cycles.
+Only a type 7 packet behaves differently: it no longer returns an error
+status word, and it does not hold the packet stream, as no state packet does.
+
+Release 1.2 was built as an ECO on the routed layout of 1.0.1, so its LEF is
+that of 1.0.1 and 1.0, byte for byte (``make check-dropin ECO=1``), and the
+chip's floorplan, supply grid and pin routes need no change. Its timing
+models, netlist, SPEF and GDS are its own (``make handoff-eco1`` collects them
+into ``build/handoff_eco1``, named ``zevio_tex_eco1.*``), and these figures
+differ from 1.0.1 (run e7, the same layout as the release run r13):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 1.0.1 (r12)
+     - 1.2 (e7)
+   * - mean insertion at the registers, SS and FF
+     - 330.4 ps, 196.5 ps
+     - 334.8 ps, 198.8 ps
+   * - skew over all registers, SS and FF
+     - 33.6 ps, 21.0 ps
+     - 65.6 ps, 44.1 ps
+   * - port registers, farthest from the mean, SS and FF
+     - 18.9 ps, 12.0 ps
+     - 24.7 ps, 12.8 ps
+   * - hold at FF, functional mode, every register
+     - +11.2 ps
+     - +10.8 ps
+   * - hold at FF, shift mode, ``rst_n`` to the synchronizer
+     - +5.0 ps
+     - +5.4 ps
+   * - ``scan_en`` settling before the clock, SS and FF
+     - 1,244.2 ps, 740.8 ps
+     - 1,252.5 ps, 745.8 ps
+   * - scan chains
+     - 1,069 and 1,070 flops, 8,554 in all
+     - 1,091 and 1,092 flops, 8,732 in all
+   * - workload power at TT
+     - 67.6 mW
+     - 68.1 mW
+   * - static IR drop, worst rail
+     - 1.29%
+     - 1.29%
+
+The insertion and skew figures are the project's clock check
+(``make check-clock``); the rest are sign-off's. The chip's tree must be
+balanced to 1.2's insertion when it takes 1.2: the mean moved by 4.4 ps at SS
+and 2.3 ps at FF. The skew inside the block doubled, because the ECO's 178 new
+flops hang on 56 leaf buffers of their own that only placement balances; the
+port registers moved by less. The hold that release 1.0 kept for the chip is
+0.4 ps smaller in the functional mode. A tester must allow for the new chain
+lengths: chains 0 to 3 hold 1,091 flops and pass a bit on complemented,
+chains 4 to 7 hold 1,092 and pass it on as it went in.

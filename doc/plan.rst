@@ -724,3 +724,119 @@ staging group met with +96.6 ps. Hold cells by the endpoint that they serve
 
 The run records of the grade (runs g1 to g9) give the steps between the first
 layout and these figures.
+
+Functional ECO: alpha test (release 1.2)
+----------------------------------------
+
+Release 1.2 of ``zevio_tex`` adds the alpha test of the interface
+specification (the alpha state packet, type 7, and step 3 of the pixel
+operations) to the routed layout of release 1.0.1, as a late change to a
+block that is ready for tape-out goes in: the layout of 1.0.1 is kept and
+only what the change needs is added. The level is ``zevio_tex_eco1``. The
+RTL, model, testbench, constraints and layout scripts of 1.0.1 stay as they
+are, and make rebuilds its routed layout from them in ``build/flow``. The
+RTL, model and testbench changes are patches in ``eco/``, which
+``make eco-sources`` applies to copies in ``build/eco1/src``; a patch that
+does not apply, or applies only with an offset or fuzz, stops the build.
+``make ECO=1 TARGET`` builds any target of the level in ``build/flow_eco1``.
+
+The RTL patch adds the alpha state beside the released post state, above its
+bits, so that every released register keeps its name. The state travels with
+each pair through the packet input's gated stage registers and the post
+units' stages, and the alpha compare sits in the post units' fog stage, where
+the source alpha is known; fog keeps alpha. The alpha result gates only the
+write request registers of the four tile macro wrappers (``write_q``) and the
+post units' forwarding flags (``color_written_s14``, ``depth_written_s14``).
+The write data, address and byte-group registers and their clock gates keep
+their function, so a pixel that fails the alpha test loads them and requests
+no write. Type 7 is a state packet, so the packet input's stage 1, its skid
+buffer and ready logic, and the status words of malformed packets change
+for type 7 only.
+
+.. list-table:: Registers of the ECO
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - Registers
+     - Flops
+     - Clock
+   * - ``u_pkt_in.alpha_state``
+     - 11
+     - ``gpu_clk`` (an enabled register, as the released post state)
+   * - ``u_pkt_in`` stages 2, 3 and 5 to 10, ``stored[58:48]``
+     - 88
+     - each stage's gated clock
+   * - ``u_pkt_in`` grant queue, three positions, ``stored[58:48]``
+     - 33
+     - each position's gated clock
+   * - ``u_post0``, ``u_post1``: ``alpha_state_s11``
+     - 22
+     - stage 11's gated clock
+   * - ``u_post0``, ``u_post1``: ``alpha_func_s12``, ``alpha_reference_s12``
+     - 22
+     - stage 12's gated clock
+   * - ``u_post0``, ``u_post1``: ``alpha_pass_s13``
+     - 2
+     - stage 13's gated clock
+   * - total new
+     - 178
+     -
+
+The ECO is a stage on the routed database (``make ECO=1 netlist``):
+
+#. Synthesis of the patched RTL with the released script
+   (``build/flow_eco1/1_synth.v``).
+#. ``scripts/eco_patch.py`` compares the new netlist with the routed netlist
+   of 1.0.1. Both are simulated on 16,384 random patterns, with the states of
+   registers, the ports and the memories' outputs drawn by name, so that both
+   see the same values; ``scan_en`` is held at 0 and ``test_mode`` stays free,
+   because it steers the reset in both. Every register's next state, every
+   clock gate's enable, every memory input and every output port is compared;
+   those that differ are the changed endpoints, and registers that the start
+   lacks are new. Each changed endpoint's fan-in cone is copied from the new
+   netlist, back to nets whose values equal those of a net of the start in
+   every pattern (logic before buffers, a port's buffer before the port).
+   No tool computes a functional patch, and a cut found by simulation is a
+   candidate only: the equivalence of the final netlist with the new netlist
+   (sign-off ``equiv``) and with the RTL (sign-off ``rtl``, ``make equiv-final
+   ECO=1``) proves the result and fails on a wrong cut.
+#. New flops are scan flops. Each goes on a leaf of its own stage's gated
+   clock net: the new flops of a clock net are dealt out over its leaves,
+   and where a clock buffer drives the leaf, they take a buffer of their own,
+   a copy of the leaf's buffer on the same input net, so that the leaf keeps
+   its load and slew. Each new flop joins a chain right after a flop of its
+   own leaf. A small flow shares the new flops out among the eight chains by
+   count; where the leaves do not reach the short chains, released flops move
+   to a shorter chain, again right after a flop of their own leaf, until the
+   chains differ by one flop at most.
+#. ``flow/functional_eco.tcl`` applies the edits to the routed database,
+   sweeps the cells whose outputs no longer reach anything, places new flops
+   beside their chain neighbour and other new cells at the middle of what they
+   connect to, with every start cell locked and not to be touched, and
+   legalizes. The touched nets lose their wires and are routed again
+   incrementally. The copied logic comes from synthesis without the layout's
+   sizing and buffering, so it is repaired on the global routes first, to a
+   setup margin of 15 ps, then on the extracted wires in both modes, as the
+   routing stage of 1.0.1 does. Fill, extraction and the views follow. The
+   stage runs at 8 threads and repeats exactly.
+
+The ECO's own goals stand in its sign-off configuration, on the figures of
+the frozen check. No start cell may move or change size. The patch brings
+1,356 cells (1,122 copied, 178 flops and 56 leaf buffers), and the copied
+logic arrives from synthesis unsized and unbuffered, so the repairs add to it:
+they added 572 to 826 cells in runs e4 to e7, and the goal allows 2,200 cells
+added in all, 62% over the patch. The cells removed are the released cones of
+the changed endpoints that nothing else reads, 953 by the stage's count, and
+the goal allows 1,000. The stage touches 2,408 nets, and the router moves the
+wires of their neighbours too, about two more for each, so the goal allows
+7,500 nets rerouted.
+
+In run e7 the ECO added 2,182 cells, removed 953, rerouted 6,829 nets and
+moved no start cell. Setup at SS kept +8.6 ps, on the copied write request of
+a tile macro (1.0.1: +38.0 ps on the post units), and hold at FF +10.8 ps in
+the functional mode (1.0.1: +11.2 ps) and +5.4 ps on ``rst_n`` in the shift
+mode (1.0.1: +5.0 ps). The functional hold is 0.4 ps under that of 1.0.1, on
+a lane path whose wires the router moved, so the ECO misses its own goal of
+hold no worse than 1.0.1 in every class of path. The chains hold 1,091 and
+1,092 flops. The run record ``runs/e1_alpha_eco.rst`` compares the figures
+with those of 1.0.1 and gives the runs that led there.

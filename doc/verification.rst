@@ -349,6 +349,76 @@ Figures
      - proved through synthesis, about 30 s
      - ``make equiv-frozen``, run r12, commit 7dbf22f
 
+Release 1.2: the alpha test
+---------------------------
+
+The level ``zevio_tex_eco1`` is verified with the released testbench and
+model as patched in ``eco/`` (``eco/tb.patch``, ``eco/model.patch``), applied
+with the RTL patch to copies by ``make eco-sources``; ``make ECO=1 function``
+runs the sign-off command's bench, coverage and mutants on them, and CI runs
+it on every landing. The released ``tb/`` and ``model/`` stay as locked.
+
+The model takes the alpha state packet in packet order and applies the alpha
+test after fog: a pixel that fails reads the tile, writes nothing and forwards
+nothing, and the macro activity bounds follow. The patched testbench keeps
+every released run. Its malformed packets are of types 0 and 10 to 15, no
+longer 7, and the unnamed bits of type 6 are still filled at random. Each of
+the eleven released runs must also reproduce a port signature taken from
+the released RTL (``rtl/``) under the same bench: a hash over every cycle
+from the first reset on of all valid and ready bits, ``rst_n``, each stream's
+data while its valid is high, and each macro's reads and writes in that
+cycle. All eleven match on the ECO's RTL, and on its synthesized and final
+netlists in sign-off's gate-level runs (gatesim, 24 of 24 in run e7), so a
+stream with no alpha packet gives release 1.0.1's tiles, status words,
+accesses and cycles.
+
+``+test=alpha`` (one seed, 50,041 cycles) covers:
+
+* each of the eight functions with ``alpha_ref`` at 0, 255, equal to the
+  source alpha, one below and one above, with the source alpha from a
+  texel, a modulated texel and the plane, each without and with fog and
+  blend (240 probes, 121 passing and 119 failing);
+* each depth function three times under an alpha test;
+* forwarding: runs of three to five pairs at one pixel, back to back or with
+  idle cycles, a failing pixel between writes, against blend and against a
+  depth test that a forwarded depth would fail;
+* an alpha state change between pairs that wait in the grant queue behind
+  bank conflicts, the state flipping between opposite tests (146 of 513
+  allowed cycles were lost to conflicts, so pairs did wait);
+* five resets in pair traffic with an alpha state that would reject the
+  pixels drawn in the reset state, each followed by such a pixel at the first
+  edge that accepts a packet;
+* 20 random rounds of alpha state, fills, tile commands, malformed packets,
+  back-pressure, resets and revisited pixels.
+
+On the released RTL only ``+test=alpha`` fails, as it must: release 1.0.1
+answers the first alpha packet with an error status word (54 failures, the
+first ``status word f78f0000 with none expected``). On the ECO's RTL all
+twelve runs pass in the simulator and in Verilator with the same streams;
+two released bench functions had built different streams in the two, because
+they evaluate call arguments in different orders, and were made to agree.
+
+Coverage on the ECO's RTL is 749 of 750 lines and 252 of 255 branches; the
+line left is the default arm of the state-packet case, which types 2 to 7 no
+longer reach. Mutants: 30 of 30 caught and 20 of 20 control mutants. Thirteen
+mutants of the alpha logic made by hand (no alpha reset, a write or a
+forward not gated, the wrong stage's state, state swapped in the grant queue,
+wrong compares, the wrong channel or reference bits) were all caught by
+``+test=alpha``. Draws under other seeds left seven survivors in released
+logic after two got better tests; they are listed below.
+
+The ECO's netlist is proved equal to the patched RTL's synthesized netlist
+register by register (sign-off equiv) and to the RTL (sign-off rtl, with 673
+points on random cycles as for 1.0.1), and ``make equiv-final ECO=1`` proves
+it equal to the RTL at its outputs and macro pins. Every project check of
+``zevio_tex`` also runs on the ECO level (``make project-checks ECO=1``): the
+scan shift through the 8 chains of 1,091 and 1,092 flops, the four-state reset,
+the floorplan and scan check on the routed layout (its chain trace goes
+through hold cells too), the staging-file netlist, the clock check and the
+threshold-voltage count, and two of its own: the committed frozen table
+against the layout (``make check-frozen-table``) and the LEF against that of
+``zevio_tex`` (``make check-dropin ECO=1``).
+
 Known weaknesses
 ----------------
 
@@ -375,3 +445,22 @@ Known weaknesses
   pixel just before a reset goes unseen.
 * Scan shift is not simulated by the testbench, only by the gate-level scan
   check. The reset check covers one reset from power-up with idle inputs.
+* Release 1.2: the alpha run uses one seed; the reset value of ``alpha_ref``
+  cannot be seen at the ports, since a type 7 packet always sets both fields;
+  a source alpha that is unknown because its texels are unknown is barely
+  exercised; the bench infers from the conflict loss that pairs waited in the
+  grant queue, and does not see the queue. Macro counts in a window that
+  holds a reset are checked against a range.
+* Release 1.2: the stored port signatures must be taken again from ``rtl/``
+  whenever a released run's stream changes; every run prints its signature.
+* Release 1.2: mutants that survive draws other than the sign-off's own, all
+  in released logic and none shown to change nothing at the ports: a release
+  mask bit of the staging file, one position of a grant-queue select, the
+  tile read address enable, the reset value of a bank's read pending flag, the
+  staging file's choice of the highest free entry, the skid buffer's push
+  (it needs stage 1 blocked three cycles running with the buffer full) and the
+  stage-7 valid in the staging release.
+* Release 1.2: the port checker lets ``sts_data`` and ``tfl_data`` change
+  through a reset only when a word of that stream was in flight, because both
+  releases then show the word; the interface specification states no such
+  exception to keeping the last word.

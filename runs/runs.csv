@@ -18,3 +18,9 @@ g6,zevio_tex_1100,851d9c6,timing,26.3,0,11.3,,,,,,,,final grade settings before 
 z6,zevio_tex,326809d,timing,18.3,0,5.0,,,,,,,,"shift-mode hold repaired on the routed wires too: functional hold +11.2 ps, the reset synchronizer input +5.0 ps in shift (setup slack is its 500 ps bound); staging not taken"
 r12,zevio_tex,7dbf22f,signoff,18.3,0,5.0,0,0,48878,11520,53.6,1474.8,0.0,"release 1.0.1: SIGNOFF PASS in make signoff and in signoff run --release (faults, rebuilt views, record); lock passed; rtl check 832 s and 716 s without patience; worst setup is the reset bound (registers +38.0 ps), worst hold the reset synchronizer input in shift (functional +11.2 ps); handoff manifest in runs/r12_manifest.txt"
 r12,zevio_tex_1100,7dbf22f,signoff,26.3,0,11.3,0,0,49253,11487,96.6,1440.9,0.0,release 1.1 at 909 ps: SIGNOFF PASS in make signoff and in signoff run --release; drop-in check passed; SLVT 3.0%; 74.2 mW; IR 1.42%; handoff manifest in runs/r12_manifest_1100.txt
+e1,zevio_tex_eco1,3ab817d,signoff,,,,0,0,,,,,,"first alpha-test ECO on the 1.0.1 layout (working tree): SIGNOFF FAIL, equiv 44 and rtl 364 registers differ (cuts found with test_mode held at 0), 424 nets open in the DEF (new flops' names unescaped), ports without buffers, frozen exceptions missing; run record e1_alpha_eco.rst"
+e2,zevio_tex_eco1,3ab817d,signoff,,,,,,,,,,,"partial sign-off after test_mode was freed and names escaped: equiv, rtl, frozen, parasitics and gatesim pass; clock slew 409 ps at eleven new flops on one leaf"
+e4,zevio_tex_eco1,3ab817d,signoff,14.8,0,6.8,0,0,49853,,46.2,1474.8,0.0,"new flops dealt out over their clock's leaves: SIGNOFF FAIL on clock slew at TT, 173 ps on 207 pins; macros left PLACED by the stage"
+e5,zevio_tex_eco1,3ab817d,signoff,13.0,0,5.9,0,0,49860,,,,,"leaf buffers of their own for the new flops, copies of the leaf's buffer: SIGNOFF FAIL on clock slew, 64.1 ps on three pins (limit 60)"
+e6,zevio_tex_eco1,3ab817d,route,,,,,,,,,,,"leaf buffers placed among their flops: detailed routing over the texel banks did not converge and the flow read -193 ps of hold; stopped"
+e7,zevio_tex_eco1,659f1d4,signoff,8.6,0,5.4,0,0,50107,11676,46.2,1474.8,0.0,"BUFx12f leaf buffers: every check but record passed (no row yet); 2182 cells added, 953 removed, 6829 nets rerouted, no start cell moved; functional hold +10.8 ps against 1.0.1's +11.2 ps"
