@@ -24,3 +24,6 @@ e4,zevio_tex_eco1,3ab817d,signoff,14.8,0,6.8,0,0,49853,,46.2,1474.8,0.0,"new flo
 e5,zevio_tex_eco1,3ab817d,signoff,13.0,0,5.9,0,0,49860,,,,,"leaf buffers of their own for the new flops, copies of the leaf's buffer: SIGNOFF FAIL on clock slew, 64.1 ps on three pins (limit 60)"
 e6,zevio_tex_eco1,3ab817d,route,,,,,,,,,,,"leaf buffers placed among their flops: detailed routing over the texel banks did not converge and the flow read -193 ps of hold; stopped"
 e7,zevio_tex_eco1,659f1d4,signoff,8.6,0,5.4,0,0,50107,11676,46.2,1474.8,0.0,"BUFx12f leaf buffers: every check but record passed (no row yet); 2182 cells added, 953 removed, 6829 nets rerouted, no start cell moved; functional hold +10.8 ps against 1.0.1's +11.2 ps"
+r13,zevio_tex,659f1d4,signoff,18.3,0,5.0,0,0,48878,11520,53.6,1474.8,0.0,"release 1.2 run, 1.0.1 rebuilt: layout byte for byte that of r12; SIGNOFF PASS in make signoff and in signoff run --release; handoff manifest in runs/r13_manifest.txt"
+r13,zevio_tex_1100,659f1d4,signoff,26.3,0,11.3,0,0,49253,11487,96.6,1440.9,0.0,"release 1.2 run, 1.1 rebuilt unchanged: SIGNOFF PASS in make signoff and in signoff run --release; handoff manifest in runs/r13_manifest_1100.txt"
+r13,zevio_tex_eco1,659f1d4,signoff,8.6,0,5.4,0,0,50107,11676,46.2,1474.8,0.0,"release 1.2, the alpha-test ECO: layout byte for byte that of e7; SIGNOFF PASS in make signoff (30 passed) and in signoff run --release (32 passed); 2182 cells added, 953 removed, 6829 nets rerouted, 0 moved; handoff manifest in runs/r13_manifest_eco1.txt"

@@ -31,3 +31,19 @@ zevio_tex_1100,setup_slack_ns,0.026331
 zevio_tex_1100,synth_cells,37873
 zevio_tex_1100,timed_endpoints,45033
 zevio_tex_1100,wire_length_um,441179
+zevio_tex_eco1,bench_alternate_pair_rate,1
+zevio_tex_eco1,bench_cycles,5166
+zevio_tex_eco1,bench_pair_rate,1
+zevio_tex_eco1,cell_area_um2,7655.89
+zevio_tex_eco1,core_area_um2,18492
+zevio_tex_eco1,die_area_um2,19978.7
+zevio_tex_eco1,excepted_endpoints,4
+zevio_tex_eco1,exceptions,5
+zevio_tex_eco1,hold_slack_ns,0.005425
+zevio_tex_eco1,max_delays_ns,0.5
+zevio_tex_eco1,period_ns,1
+zevio_tex_eco1,power_mw,68.0708
+zevio_tex_eco1,setup_slack_ns,0.008574
+zevio_tex_eco1,synth_cells,37538
+zevio_tex_eco1,timed_endpoints,45923
+zevio_tex_eco1,wire_length_um,503832
