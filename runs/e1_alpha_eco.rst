@@ -179,4 +179,5 @@ Missed or unchecked
   macro inputs and output ports lost 0.7 and 2.7 ps by the hold classes.
 * Clock skew doubled and the worst clock slew is 2 ps under its limit: the
   new flops' leaf buffers are balanced by placement alone.
-* DRC ran on the windows that the seeds drew (``runs/r13_drc_coverage.rst``).
+* DRC ran on the windows that seeds 0 to 10 drew: 164 of the 203 windows
+  that the ECO reached, with no violation (``runs/r13_drc_coverage.rst``).
