@@ -194,8 +194,6 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--seed", default="1")
-    parser.add_argument("--mend-in-place", action="store_true",
-                        help="keep the start's cells where their function is unchanged and rewire their inputs")
     options = parser.parse_args()
 
     try:
@@ -215,7 +213,6 @@ def main():
         if simulation.unsettled:
             sys.exit(f"eco_patch: {len(simulation.unsettled)} cells of the {name} netlist lie on a loop, first {simulation.unsettled[:4]}")
 
-    report = []
     old_ends = endpoints(start)
     new_ends = endpoints(new)
     changed = []
@@ -347,158 +344,18 @@ def main():
         return new_nets[net]
 
     sys.setrecursionlimit(100000)
-    # A changed endpoint is mended as near to the change as the start allows:
-    # where a cell of the start has the function of its counterpart in the new
-    # netlist, only its inputs that differ are followed; a net whose every
-    # endpoint changes takes the new function at its root, so that the start's
-    # buffer trees, muxes and hold cells downstream stay; a net that also
-    # reaches endpoints that keep their function is left, and the one pin that
-    # needs the new function is rewired to a copy.
-    changed_set = set(changed)
-    macro_loads = collections.defaultdict(list)
-    for instance in start.module.instances:
-        if instance.cell in cells or not instance.pins:
-            continue
-        for pin, bits in instance.pins.items():
-            if not pin.endswith("_out"):
-                for index, bit in enumerate(bits):
-                    macro_loads[bit].append((f"{pin}[{index}]", instance.name))
-    reach_memo = {}
-
-    def reaches_only_changed(net):
-        # every endpoint that net reaches through logic is a changed one
-        if net in reach_memo:
-            return reach_memo[net]
-        reach_memo[net] = False
-        seen = set()
-        stack = [net]
-        result = True
-        while stack and result:
-            current = stack.pop()
-            if current in seen:
-                continue
-            seen.add(current)
-            if macro_loads.get(current):
-                if any(key not in changed_set for key in macro_loads[current]):
-                    result = False
-                    break
-            for load, pin in start.loads.get(current, []):
-                if load == "port":
-                    if ("port", pin) not in changed_set:
-                        result = False
-                    continue
-                if load == "assign":
-                    stack.append(pin)
-                    continue
-                cell = cells[load.cell]
-                if cell.kind == "flop":
-                    if pin != "D" or ("D", register_name(load.name)) not in changed_set:
-                        result = False
-                    continue
-                if cell.kind == "clock_gate":
-                    if pin != "ENA" or ("ENA", load.name) not in changed_set:
-                        result = False
-                    continue
-                for output, direction in cell.pins.items():
-                    if direction == "output" and load.pins.get(output):
-                        stack.append(load.pins[output][0])
-            if len(seen) > 20000:
-                result = False
-        reach_memo[net] = result
-        return result
-
-    def old_root(net):
-        while True:
-            driver = start.drivers.get(net)
-            if driver is None or isinstance(driver[0], str) or driver[0].name not in buffer_like:
-                return net
-            instance, _ = driver
-            inputs = [bits[0] for pin, bits in instance.pins.items() if cells[instance.cell].pins.get(pin) == "input" and bits]
-            net = inputs[0]
-
-    def new_root(net):
-        while True:
-            driver = new.drivers.get(net)
-            if driver is None or isinstance(driver[0], str):
-                return net
-            instance, _ = driver
-            cell = cells[instance.cell]
-            if cell.kind != "combinational" or len(cell.functions) != 1:
-                return net
-            function = next(iter(cell.functions.values())).replace(" ", "")
-            if not re.fullmatch(r"\(?[A-Z]\)?", function):
-                return net
-            net = [bits[0] for pin, bits in instance.pins.items() if cell.pins.get(pin) == "input" and bits][0]
-
+    # each changed endpoint takes the copy of its new cone
     rewires = []
-    replaced = {}
-    matched_cells = set()
-
-    def same_function(old_instance, new_instance, new_pin):
-        old_cell = cells[old_instance.cell]
-        new_cell = cells[new_instance.cell]
-        if old_cell.kind != "combinational" or new_cell.kind != "combinational":
-            return None
-        outputs = [pin for pin, direction in old_cell.pins.items() if direction == "output" and old_instance.pins.get(pin)]
-        if len(outputs) != 1 or new_pin not in new_cell.functions or outputs[0] != new_pin:
-            return None
-        if old_cell.functions.get(new_pin, "").replace(" ", "") != new_cell.functions[new_pin].replace(" ", ""):
-            return None
-        old_inputs = {pin for pin, direction in old_cell.pins.items() if direction == "input" and old_instance.pins.get(pin)}
-        new_inputs = {pin for pin, direction in new_cell.pins.items() if direction == "input" and new_instance.pins.get(pin)}
-        return old_inputs if old_inputs == new_inputs else None
-
-    def mend(load, pin, old_net, new_net_name):
-        # make the input pin 'pin' of the start's 'load' see new_net_name's function
-        value = new_sim.values[new_net_name]
-        if value == old_sim.values.get(old_net):
-            return
-        if value not in (0, MASK) and value in by_vector:
-            rewires.append((load, pin, by_vector[value][1]))
-            return
-        root = old_root(old_net)
-        if root in replaced:
-            if new_sim.values[replaced[root]] == value:
-                return
-        elif reaches_only_changed(root):
-            replaced[root] = new_net_name
-            driver = start.drivers.get(root)
-            source = new.drivers.get(new_root(new_net_name))
-            if (driver and not isinstance(driver[0], str) and source and not isinstance(source[0], str)):
-                old_instance, _ = driver
-                new_instance, new_pin = source
-                inputs = same_function(old_instance, new_instance, new_pin)
-                if inputs is not None and old_instance.name not in matched_cells:
-                    matched_cells.add(old_instance.name)
-                    for input_pin in sorted(inputs):
-                        mend(old_instance.name, input_pin, old_instance.pins[input_pin][0], new_instance.pins[input_pin][0])
-                    return
-            rewires.append(("replace", root, map_net(new_net_name)))
-            return
-        rewires.append((load, pin, map_net(new_net_name)))
-
     for kind, name in changed:
         key = (kind, name)
-        if not options.mend_in_place:
-            if kind == "D":
-                load = next(i for i in start.scan_flops if register_name(i.name) == name).name
-                rewires.append((load, "D", map_net(new_ends[key])))
-            elif kind == "ENA":
-                rewires.append((name, "ENA", map_net(new_ends[key])))
-            elif kind == "port":
-                rewires.append(("port", name, map_net(new_ends[key])))
-            else:
-                sys.exit(f"eco_patch: macro input {name}/{kind} changes, which the ECO does not handle")
-            continue
         if kind == "D":
             load = next(i for i in start.scan_flops if register_name(i.name) == name).name
-            mend(load, "D", old_ends[key], new_ends[key])
+            rewires.append((load, "D", map_net(new_ends[key])))
         elif kind == "ENA":
-            mend(name, "ENA", old_ends[key], new_ends[key])
+            rewires.append((name, "ENA", map_net(new_ends[key])))
         elif kind == "port":
             rewires.append(("port", name, map_net(new_ends[key])))
         else:
-            pin, index = kind.split("[")
             sys.exit(f"eco_patch: macro input {name}/{kind} changes, which the ECO does not handle")
     flops = []
     for kind, name in added:
@@ -507,8 +364,6 @@ def main():
         clock = instance.pins["CLK"][0]
         output = map_net(instance.pins["QN"][0])
         flops.append({"name": instance.name, "register": name, "data": data, "output": output, "clock_source": clock_root(new, clock)})
-
-    dead = []
 
     # scan and clock: each new flop beside a flop on a leaf of its own gate
     chains, failures = trace(start, 8)
@@ -628,7 +483,7 @@ def main():
         lengths[short] += 1
     spread = max(lengths.values()) - min(lengths.values())
 
-    write_tcl(options.tcl, copies, rewires, flops, dead, start, links, moves)
+    write_tcl(options.tcl, copies, rewires, flops, start, links, moves)
     with open(options.report, "w") as handle:
         handle.write(f"eco_patch endpoints_changed {len(changed)}\n")
         for kind, name in changed:
@@ -728,7 +583,7 @@ def tcl_name(name):
     return "{" + name + "}"
 
 
-def write_tcl(path, copies, rewires, flops, dead, start, links, moves):
+def write_tcl(path, copies, rewires, flops, start, links, moves):
     created = set()
     lines = ["set block [ord::get_db_block]", "set db [ord::get_db]", ""]
 
