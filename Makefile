@@ -30,6 +30,17 @@ ifeq ($(ECO),1)
 SUFFIX := _eco1
 RTL := $(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,$(RTL_RELEASED))
 endif
+
+# REVB=1 builds zevio_tex_revb, release 1.3 (revision B): the RTL of release
+# 1.2, as make eco-sources builds it, on a layout of its own in the slot of
+# zevio_tex, with its own constraints (constraints/revb), flow settings and
+# stage scripts (flow/revb), so that nothing that rebuilds 1.0.1 changes
+REVB ?=
+ifeq ($(REVB),1)
+SUFFIX := _revb
+RTL := $(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,$(RTL_RELEASED))
+LEVEL_SETTINGS := flow/revb/settings.tcl
+endif
 LEVEL := $(TOP)$(SUFFIX)
 
 # the layouts that the checks read before routing: the ECO level has only its
@@ -44,8 +55,20 @@ FROZEN_DIR := build/frozen
 ifeq ($(EQUIV_FROZEN),1)
 RTL := $(sort $(wildcard $(FROZEN_DIR)/rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(FROZEN_DIR)/rtl/*.sv)))
 endif
-SDC_FUNC := constraints/func$(if $(GRADE),_$(GRADE)).sdc
-SDC_SHIFT := constraints/shift.sdc
+# the clock check's targets: the kit's clock slew limit at TT for every level;
+# revision B also holds the mean insertion over all registers within 5 ps of
+# release 1.2's at SS and FF, the skew at SS to release 1.0.1's and the clock
+# slew at TT to 40 ps (the plan, Revision B)
+CLOCK_TARGETS := $(if $(REVB),insertion_ss 334.8 insertion_ff 198.8 window 5 skew_ss 33.6)
+CLOCK_SLEW_LIMIT := $(if $(REVB),40,60)
+
+# the stage scripts: revision B has its own for the clock tree, the global
+# routes and the final timing, and a closing stage of its own after routing
+CTS_TCL := $(if $(REVB),flow/revb/cts.tcl,flow/cts.tcl)
+GRT_TCL := $(if $(REVB),flow/revb/global_route.tcl,flow/global_route.tcl)
+FINAL_TCL := $(if $(REVB),flow/revb/final.tcl,flow/final.tcl)
+SDC_FUNC := $(if $(REVB),constraints/revb/func.sdc,constraints/func$(if $(GRADE),_$(GRADE)).sdc)
+SDC_SHIFT := $(if $(REVB),constraints/revb/shift.sdc,constraints/shift.sdc)
 BUILD := build/flow$(SUFFIX)
 LOGS := $(BUILD)/logs
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
@@ -90,10 +113,10 @@ $(BUILD)/3_1_global.sum: $(BUILD)/2_3_pdn.odb flow/setup.tcl $(LAYOUT_HOOKS) flo
 $(BUILD)/3_place.sum: $(BUILD)/3_1_global.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/place.tcl $(SDC_FUNC) $(LEVEL_SETTINGS) FORCE
 	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
 
-$(BUILD)/4_cts.sum: $(BUILD)/3_place.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/clock.tcl flow/scan.tcl flow/vt.tcl flow/cts.tcl $(SDC_FUNC) $(LEVEL_SETTINGS) FORCE
+$(BUILD)/4_cts.sum: $(BUILD)/3_place.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/clock.tcl flow/scan.tcl flow/vt.tcl $(CTS_TCL) $(if $(REVB),flow/revb/scan_order.tcl) $(SDC_FUNC) $(LEVEL_SETTINGS) FORCE
 	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
 
-$(BUILD)/5_1_grt.sum: $(BUILD)/4_cts.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/vt.tcl flow/global_route.tcl $(SDC_FUNC) $(SDC_SHIFT) $(LEVEL_SETTINGS) FORCE
+$(BUILD)/5_1_grt.sum: $(BUILD)/4_cts.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/vt.tcl $(GRT_TCL) $(SDC_FUNC) $(SDC_SHIFT) $(LEVEL_SETTINGS) FORCE
 	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
 
 $(BUILD)/5_2_route.sum: $(BUILD)/5_1_grt.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/route.tcl $(SDC_FUNC) $(LEVEL_SETTINGS) FORCE
@@ -112,8 +135,19 @@ $(BUILD)/eco_edits.tcl: $(ECO_START)/6_final.v $(BUILD)/1_synth.v scripts/eco_pa
 
 $(BUILD)/6_final.sum: $(ECO_START)/6_final.odb $(BUILD)/eco_edits.tcl flow/setup.tcl $(LAYOUT_HOOKS) tools/eco_hooks.tcl flow/functional_eco.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
 	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
+else ifeq ($(REVB),1)
+# revision B closes on the parasitics that sign-off's extraction gives the
+# routed layout: rounds of extraction and repair, rerouted in place, until a
+# round finds nothing under the margins; its final timing reads the last
+# extraction
+$(BUILD)/5_3_close.sum: $(BUILD)/5_2_route.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/revb/extract.tcl flow/revb/close.tcl \
+		$(SDC_FUNC) $(SDC_SHIFT) $(LEVEL_SETTINGS) FORCE
+	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS) $(shell openroad -version))
+
+$(BUILD)/6_final.sum: $(BUILD)/5_3_close.odb $(BUILD)/5_3_close.spef flow/setup.tcl $(LAYOUT_HOOKS) $(FINAL_TCL) $(SDC_FUNC) $(LEVEL_SETTINGS) FORCE
+	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
 else
-$(BUILD)/6_final.sum: $(BUILD)/5_2_route.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/final.tcl $(SDC_FUNC) $(LEVEL_SETTINGS) FORCE
+$(BUILD)/6_final.sum: $(BUILD)/5_2_route.odb flow/setup.tcl $(LAYOUT_HOOKS) $(FINAL_TCL) $(SDC_FUNC) $(LEVEL_SETTINGS) FORCE
 	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
 endif
 
@@ -140,7 +174,7 @@ $(ECO_SOURCES)/applied: $(ECO_SOURCES)/applied.sum
 	done
 	@touch $@
 
-ifeq ($(ECO),1)
+ifneq ($(ECO)$(REVB),)
 $(RTL): $(ECO_SOURCES)/applied ;
 endif
 
@@ -212,7 +246,7 @@ early: $(BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def
 
 # the testbench, its coverage and mutants in the sign-off command
-function: $(if $(ECO),eco-sources)
+function: $(if $(ECO)$(REVB),eco-sources)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function$(SUFFIX)
 
 # every level, one after the other: for each, every stage to the layout and
@@ -305,6 +339,34 @@ grade-preview: $(BUILD)/6_final.odb $(BUILD)/6_final.spef scripts/grade_preview.
 	$(call run_logged,$(PNR_ENV) FLOW_SDC=constraints/func_1100.sdc FLOW_PARASITICS=$(BUILD)/6_final.spef FLOW_INPUT=$(BUILD)/6_final.odb \
 		FLOW_PORTS='tfl_ready sts_ready pkt_valid' $(PNR) scripts/grade_preview.tcl,$(LOGS)/grade_preview.log)
 	@grep -h "^preview" $(LOGS)/grade_preview.log | grep -v port_stage
+
+# the flow's timing of the routed layout against sign-off's (a sign-off run of
+# the same layout in SIGNOFF_OUT): each mode at SS and FF in a session of its
+# own, on the flow's parasitics and on sign-off's, then compared at sign-off's
+# worst endpoints and below clock nets longer than the bound; a report, which
+# fails only where an endpoint is missing from one side or a table is unread
+CORRELATION := $(BUILD)/reports/correlation
+CORRELATION_CLOCK_LENGTH := 60
+.PHONY: correlation
+correlation: $(BUILD)/6_final.odb $(BUILD)/6_final.spef scripts/timing_correlation.tcl scripts/timing_correlation.py
+	@for corner in SS FF; do test -f $(SIGNOFF_OUT)/parasitics/$$corner.spef || \
+		{ echo "$(SIGNOFF_OUT)/parasitics/$$corner.spef is missing: run the sign-off command first"; exit 1; }; done
+	@mkdir -p $(CORRELATION)/flow $(CORRELATION)/signoff_rc $(LOGS)
+	@for rc in flow signoff_rc; do \
+		for mode in func shift; do for corner in SS FF; do \
+			sdc=$$(test $$mode = func && echo $(SDC_FUNC) || echo $(SDC_SHIFT)); \
+			spef=$$(test $$rc = flow && echo $(BUILD)/6_final.spef || echo $(SIGNOFF_OUT)/parasitics/$$corner.spef); \
+			log=$(LOGS)/correlation_$${rc}_$${mode}_$$corner.log; \
+			$(PNR_ENV) FLOW_SDC=$$sdc FLOW_CORNER=$$corner FLOW_MODE=$$mode FLOW_PARASITICS=$$spef \
+				FLOW_TABLE=$(CORRELATION)/$$rc/$${mode}_$$corner.tsv FLOW_CLOCK_LENGTH=$(CORRELATION_CLOCK_LENGTH) \
+				FLOW_INPUT=$(BUILD)/6_final.odb $(PNR) scripts/timing_correlation.tcl > $$log 2>&1 \
+				|| { tail -5 $$log; echo "failed, see $$log"; touch $(CORRELATION)/failed; } & \
+		done; done; wait; done
+	@test ! -f $(CORRELATION)/failed || { rm -f $(CORRELATION)/failed; exit 1; }
+	@grep -h "^timing_correlation" $(LOGS)/correlation_*.log
+	python3 -B scripts/timing_correlation.py --flow $(CORRELATION)/flow --flow-signoff-rc $(CORRELATION)/signoff_rc \
+		--signoff $(SIGNOFF_OUT) --title "$(LEVEL), $(BUILD)/6_final against $(SIGNOFF_OUT)" --rst $(CORRELATION)/correlation.rst \
+		| tee $(CORRELATION)/correlation.txt
 
 # no register of the synthesized netlist is named by element and bit, which a
 # flattening reading of the RTL could not pair

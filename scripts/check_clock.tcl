@@ -26,9 +26,9 @@ set clock_port [$block findBTerm gpu_clk]
 # a tree stands between the port and every register
 set direct {}
 foreach iterm [[$clock_port getNet] getITerms] {
-    if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} { lappend direct [[$iterm getInst] getName] }
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { lappend direct [[$iterm getInst] getName] }
 }
-check [expr {[llength $direct] == 0}] "gpu_clk reaches [llength $direct] cells without a buffer: [lrange $direct 0 4]"
+check [expr {[llength $direct] == 0}] "gpu_clk reaches [llength $direct] cells without a buffer or delay cell: [lrange $direct 0 4]"
 
 # register clock pins, without clock gates and memories, as the port budgets count them
 set sinks {}
@@ -86,6 +86,21 @@ foreach scene {ss ff} {
     set skew [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
     puts [format "clock_insertion_ps %s %.1f" $scene $mean]
     puts [format "clock_skew_ps %s %.1f" $scene $skew]
+
+    # a level's own targets (FLOW_CLOCK_TARGETS, pairs of key and value): the
+    # mean insertion within a window of a reference at each corner, and a
+    # bound on the skew over all registers at SS
+    if {[info exists ::env(FLOW_CLOCK_TARGETS)]} {
+        set targets $::env(FLOW_CLOCK_TARGETS)
+        set reference [dict get $targets insertion_$scene]
+        set window [dict get $targets window]
+        check [expr {abs($mean - $reference) <= $window}] [format "%s mean insertion %.1f ps within %.1f ps of %.1f ps" \
+            $scene $mean $window $reference]
+        if {$scene eq "ss"} {
+            check [expr {$skew <= [dict get $targets skew_ss]}] [format "ss skew over all registers %.1f ps, at most %.1f ps" \
+                $skew [dict get $targets skew_ss]]
+        }
+    }
 
     set worst 0.0
     set worst_pin ""
