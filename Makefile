@@ -62,6 +62,10 @@ endif
 CLOCK_TARGETS := $(if $(REVB),insertion_ss 334.8 insertion_ff 198.8 window 5 skew_ss 33.6)
 CLOCK_SLEW_LIMIT := $(if $(REVB),40,60)
 
+# revision B's hold cells: fewer than release 1.0.1's 3,833, and each class at
+# most its target from the trial layout t7 (the plan, Revision B)
+HOLD_TARGETS := $(if $(REVB),total 3832 scan_input 200 register 700 macro_input 600 input_port 700)
+
 # the stage scripts: revision B has its own for the clock tree, the global
 # routes and the final timing, and a closing stage of its own after routing
 CTS_TCL := $(if $(REVB),flow/revb/cts.tcl,flow/cts.tcl)
@@ -76,7 +80,7 @@ SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 .PHONY: all synth floorplan place cts route hold-cells check-scan-enable flow-ci equiv early check-floorplan staging-report staging-report-final check-clock latency ci function \
 	gds lef lib netlist spef sdc picture placement-picture pin-table handoff views equiv-final eco signoff signoff-run project-checks check-views view-top \
 	ir-breakdown ir-map equiv-frozen equiv-netlists register-names pin-file vt-census check-dropin signoff-level place-1100 signoff-1100 handoff-1100 grade-preview \
-	eco-sources signoff-eco1 handoff-eco1 hold-classes setup-groups clean FORCE
+	eco-sources signoff-eco1 handoff-eco1 hold-classes setup-groups place-revb signoff-revb handoff-revb clean FORCE
 all: place check-floorplan staging-report
 
 synth: $(BUILD)/1_synth.v
@@ -258,6 +262,7 @@ signoff:
 	$(MAKE) signoff-level GRADE= || status=1; \
 	$(MAKE) signoff-level GRADE=1100 || status=1; \
 	$(MAKE) signoff-level ECO=1 || status=1; \
+	$(MAKE) signoff-level REVB=1 || status=1; \
 	exit $$status
 
 # one level: -k runs the sign-off command and the checks, and either fails it
@@ -277,6 +282,14 @@ signoff-eco1:
 	$(MAKE) signoff-level ECO=1
 handoff-eco1:
 	$(MAKE) ECO=1 handoff
+
+# release 1.3, revision B, to placement, to sign-off and hand-off
+place-revb:
+	$(MAKE) REVB=1 place
+signoff-revb:
+	$(MAKE) signoff-level REVB=1
+handoff-revb:
+	$(MAKE) REVB=1 handoff
 
 # SIGNOFF_ARGS passes options such as --record to the sign-off command
 signoff-run:
@@ -300,11 +313,22 @@ check-frozen-table: $(BUILD)/6_final.def scripts/frozen_table.py
 # grade is held to the slot of zevio_tex
 LEVEL_CHECKS := register-names flow-ci check-floorplan staging-report staging-report-final check-clock check-scan-enable \
 	check-views view-top equiv equiv-final scan-sim reset-sim staging-netlist vt-census
-project-checks: $(LEVEL_CHECKS) $(if $(GRADE),check-dropin,$(if $(ECO),check-dropin check-frozen-table latency,equiv-frozen latency))
+project-checks: $(LEVEL_CHECKS) $(if $(GRADE),check-dropin,$(if $(ECO),check-dropin check-frozen-table latency,$(if $(REVB),check-dropin latency hold-cells,equiv-frozen latency)))
 
-# the equivalence step on the final netlist, with its hold cells and tree
+# the equivalence step on the final netlist, with its hold cells and tree.
+# Revision B copies clock gates beside far registers, and against the RTL
+# with free registers the proof had no answer after 11 minutes; it proves the
+# placed netlist equal to the RTL, and the final netlist equal to the placed
+# one register by register, with each copy of a clock gate taken as its
+# original (the copies have their original's inputs)
 equiv-final:
+ifeq ($(REVB),1)
+	$(MAKE) equiv REVB=1
+	$(MAKE) equiv-netlists REVB=1 EQUIV_GOLDEN=$(BUILD)/3_place.v EQUIV_CANDIDATE=$(BUILD)/6_final.v \
+		EQUIV_NAME=place_final EQUIV_OPTIONS="cloned_gates: allow"
+else
 	$(MAKE) equiv EQUIV_STAGE=6_final EQUIV_NAME=6_final
+endif
 
 # the RTL of 1.0.1 against that of release 1.0, which declared three register
 # arrays unpacked: the RTL of 1.0 is synthesized by today's script (in
@@ -442,12 +466,15 @@ view-top: $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib scripts/view_top.py scri
 	done; exit $$status
 
 # what every landing must pass: zevio_tex to placement with its checks, the
-# grade to placement with its early sign-off run, and the ECO's testbench,
-# coverage and mutants on its patched RTL
+# grade to placement with its early sign-off run, the ECO's testbench,
+# coverage and mutants on its patched RTL, and revision B to placement with
+# its early sign-off run, placement checks and the equivalence of its placed
+# netlist with the patched RTL
 ci: function
 	$(MAKE) latency place register-names flow-ci check-floorplan staging-report equiv early
 	$(MAKE) GRADE=1100 place register-names flow-ci check-floorplan staging-report early
 	$(MAKE) ECO=1 function
+	$(MAKE) REVB=1 place register-names flow-ci check-floorplan staging-report equiv early
 
 clean:
 	rm -rf $(BUILD)

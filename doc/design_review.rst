@@ -292,6 +292,73 @@ Later changes
      - ``zevio_tex_eco1`` includes its own locked limits, those of
        ``zevio_tex``; the frozen layers are M8, M9, V7 and V8.
      - the lock and frozen checks of ``zevio_tex_eco1``
+   * - C1
+     - One target of 2,500 hold cells, expecting less insertion to remove
+       register-to-register cells, cannot be met: the trunk is shared by
+       every register, so its derate cancels, and 1.0.1 keeps 2,613 cells
+       with every macro-input cell removed.
+     - serious
+     - Targets for each class of hold cell, set from a trial layout;
+       register-to-register hold is judged by the clock delay below the
+       common point of each pair.
+     - the class targets of revision B from trial t7, held by
+       ``make hold-cells REVB=1`` in the release run, against 1.0.1 and 1.2
+   * - C2
+     - An early macro clock of 50 ps at FF costs about 84 ps of setup at SS on
+       the write side, and the tile macros' write data, 576 of the 872 macro
+       input pins, cannot pay for it.
+     - serious
+     - Useful skew at the texel banks only (296 pins); a write and a read
+       leaf buffer for each tile macro; each pin group's skew bounded by its
+       setup slack at SS over the tree's SS-to-FF ratio.
+     - sign-off setup of the macro write paths (``make setup-groups``), the
+       memory clocks of ``make check-clock REVB=1`` and the census at macro
+       inputs
+   * - C3
+     - Port budgets count from the mean arrival, and the chip's tree is
+       balanced to the released insertion; taking 55 ps out of the tree
+       moves the port registers earlier and costs the neighbours' hold.
+     - serious
+     - The insertion stays in the released window; delay removed below the
+       tap goes into the shared trunk.
+     - ``make check-clock REVB=1`` against 1.2's mean insertion, and the
+       integration notes' insertion table of release 1.3
+   * - B1
+     - Repairing register hold only to the specification's bar, with the
+       13 ps margin taken for the miscorrelation, could leave a lane path at
+       about +0.5 ps, which a flat top would read negative.
+     - serious
+     - Every timed hold path is repaired to 12 ps in both modes, sign-off
+       must read at least +11.2 ps everywhere, and only the 13th ps goes.
+     - sign-off hold of revision B in both modes, and ``make hold-classes``
+   * - B2
+     - A revision B inside a 5 ps window launches its outputs up to 5 ps
+       late into a chip tree balanced to 1.2, and the block's own sign-off
+       still passes.
+     - serious
+     - The window is on the mean insertion over all registers, and every
+       port budget of revision B is 5 ps tighter in both modes.
+     - ``make check-clock REVB=1`` against 1.2's insertion, and sign-off's
+       port timing with ``constraints/revb``
+   * - B3
+     - Agreement measured on a layout that still has the 60 um bound says
+       nothing of the 9 ps gap behind long clock nets without it, and those
+       registers need not be among the flow's worst.
+     - serious
+     - The agreement is measured on a routed trial without the bound, below
+       every clock net over 60 um and at sign-off's worst endpoints, and
+       the class targets follow that trial.
+     - ``make correlation`` on trials t1 (before) and t7 (after), and the
+       failing case of ``scripts/timing_correlation.py`` with an endpoint
+       missing
+   * - B4
+     - Hold asked of every input port and ``rst_n`` in both modes asks for
+       paths that do not exist (``rst_n`` in ``func``, ``test_mode``,
+       ``scan_en`` in ``func``), so the row could never pass.
+     - serious
+     - The row covers every timed hold endpoint of both modes, ``rst_n`` in
+       shift included, at +11.2 ps.
+     - sign-off hold in both modes, and ``make hold-classes`` by mode
 
 Left unchecked by the review: the exit from scan mode while reset is held,
 clock gates against the synchronous reset, the timing of the cycle-14 blend

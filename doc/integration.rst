@@ -500,3 +500,178 @@ port registers moved by less. The hold that release 1.0 kept for the chip is
 0.4 ps smaller in the functional mode. A tester must allow for the new chain
 lengths: chains 0 to 3 hold 1,091 flops and pass a bit on complemented,
 chains 4 to 7 hold 1,092 and pass it on as it went in.
+
+Release 1.3
+-----------
+
+Release 1.3 is revision B of ``zevio_tex`` (level ``zevio_tex_revb``): the
+function of release 1.2, alpha test included, on a layout of its own. A chip
+that swaps 1.2 for 1.3 keeps its floorplan, supply grid, pin routes and clock
+tree:
+
+* the LEF is that of 1.0, 1.0.1 and 1.2, byte for byte (``make check-dropin
+  REVB=1``);
+* the function and the cycles at every port are those of 1.2, from the same
+  RTL;
+* the mean clock insertion over all registers is within 5 ps of 1.2's at SS
+  and at FF, so the chip's tree needs no change;
+* every port budget is 5 ps tighter inside the block than the interface
+  asks (``constraints/revb``), so a drift of the mean within that window is
+  paid inside the block, and the chip's budgets stay those of 1.2.
+
+``make handoff-revb`` collects its views into ``build/handoff_revb``, named
+``zevio_tex_revb.*``. The timing models, netlist, SPEF and GDS are its own,
+and these figures differ from 1.2 (trial t7, whose layout the release run
+rebuilds):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 1.2 (e7)
+     - 1.3 (t7)
+   * - mean insertion at the registers, SS and FF
+     - 334.8 ps, 198.8 ps
+     - 331.0 ps, 200.5 ps
+   * - skew over all registers, SS and FF
+     - 65.6 ps, 44.1 ps
+     - 27.0 ps, 17.0 ps
+   * - port registers, farthest from the mean, SS and FF
+     - 24.7 ps, 12.8 ps
+     - 12.2 ps, 9.2 ps
+   * - worst clock-pin slew at TT
+     - 58.0 ps
+     - 30.9 ps
+   * - texel banks' clock against the registers' mean, SS and FF
+     - about 0 ps
+     - 57 to 64 ps and 36 to 39 ps early
+   * - hold at FF, both modes, every timed endpoint
+     - +10.8 ps, ``rst_n`` in shift +5.4 ps
+     - +12.0 ps, ``rst_n`` in shift +29.6 ps
+   * - setup at SS
+     - +8.6 ps
+     - +59.3 ps
+   * - ``scan_en`` settling before the clock, SS and FF
+     - 1,252.5 ps, 745.8 ps
+     - 1,372.0 ps, 817.2 ps
+   * - scan chains
+     - chains 0 to 3: 1,091 flops; 4 to 7: 1,092
+     - even chains: 1,091 flops; odd chains: 1,092
+   * - hold cells
+     - 4,007
+     - 2,066
+   * - workload power at TT
+     - 68.1 mW
+     - 67.9 mW
+   * - static IR drop, ``VDD`` and ``VSS``
+     - 1.11%, 1.29%
+     - 1.11%, 1.29%
+
+The insertion and skew figures are the project's clock check (``make
+check-clock REVB=1``, where sign-off reads 27.1 ps of skew); the rest are sign-off's
+(the clock check reads 34.0 ps of clock-pin slew at TT). The tester must allow
+1.4 ns of ``scan_en`` settling (1.3 ns for 1.2), and must expect the new chain
+lengths: the even chains hold 1,091 flops and pass a bit on complemented, the
+odd chains hold 1,092 and pass it on as it went in. A top that times the block
+flat reads hold inside it a few ps worse than the block alone: every timed
+hold endpoint of 1.3 has at least +12.0 ps at FF. The texel banks are clocked
+early on purpose (useful skew), which a flat top sees as skew between the
+banks and their registers.
+
+The drop at the M9 pins and each pin's current, from the own analysis of
+trial t7 (``make ir-breakdown REVB=1``), with each net fed ideally over its
+M9 pin shapes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Rail
+     - Drop inside the block
+     - Left to the chip grid within 3%
+   * - ``VDD``
+     - 7.8 mV (1.11% of 0.7 V)
+     - 13.2 mV
+   * - ``VSS``
+     - 9.0 mV (1.29%)
+     - 12.0 mV
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 15 20 15
+
+   * - Pin
+     - VDD strap x (um)
+     - VDD (mA)
+     - VSS strap x (um)
+     - VSS (mA)
+   * - 1
+     - 8.76
+     - 13.11
+     - 6.16
+     - 12.00
+   * - 2
+     - 30.36
+     - 11.52
+     - 27.76
+     - 11.91
+   * - 3
+     - 51.96
+     - 2.71
+     - 49.36
+     - 3.19
+   * - 4
+     - 73.56
+     - 4.22
+     - 70.96
+     - 3.79
+   * - 5
+     - 95.16
+     - 7.58
+     - 92.56
+     - 7.63
+   * - 6
+     - 116.76
+     - 7.71
+     - 114.16
+     - 7.72
+   * - 7
+     - 138.36
+     - 3.87
+     - 135.76
+     - 4.00
+   * - 8
+     - 159.96
+     - 7.80
+     - 157.36
+     - 7.59
+   * - 9
+     - 181.56
+     - 7.57
+     - 178.96
+     - 7.48
+   * - 10
+     - 203.16
+     - 3.74
+     - 200.56
+     - 4.28
+   * - 11
+     - 224.76
+     - 2.86
+     - 222.16
+     - 2.61
+   * - 12
+     - 246.36
+     - 11.75
+     - 243.76
+     - 11.02
+   * - 13
+     - 267.96
+     - 12.55
+     - 265.36
+     - 13.78
+
+The worst node is at the east colour tile macro ``u_color1``, as in 1.0.1,
+and the block draws 97.0 mA on each rail (1.0.1: 96.6 mA), so the share left
+to the chip grid is that of 1.0.1.

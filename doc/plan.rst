@@ -840,3 +840,294 @@ a lane path whose wires the router moved, so the ECO misses its own goal of
 hold no worse than 1.0.1 in every class of path. The chains hold 1,091 and
 1,092 flops. The run record ``runs/e1_alpha_eco.rst`` compares the figures
 with those of 1.0.1 and gives the runs that led there.
+
+Revision B: release 1.3
+-----------------------
+
+Revision B (level ``zevio_tex_revb``, release 1.3) is the function of
+release 1.2 on a layout of its own in the slot of ``zevio_tex``. Its RTL,
+model and testbench are those that ``make eco-sources`` builds from the
+released sources and ``eco/``. The outline, every pin, the supply pins and
+the macros' places are those of 1.0.1, so its LEF equals that of release 1.0.
+Its constraints (``constraints/revb``), flow settings and stage scripts
+(``flow/revb``), build folder (``build/flow_revb``), views and hand-off folder
+are its own, so releases 1.0.1, 1.1 and 1.2 rebuild unchanged from the same
+commit. ``make REVB=1 TARGET`` builds any target of the level.
+
+Targets
+~~~~~~~
+
+.. list-table:: Targets of revision B against releases 1.0.1 and 1.2
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 1.0.1 (r12)
+     - 1.2 (r13)
+     - Revision B
+   * - Setup at SS, register paths
+     - +38.0 ps
+     - +8.6 ps
+     - at least +38.0 ps
+   * - Hold at FF, every timed hold endpoint, both modes
+     - +11.2 ps, ``rst_n`` in shift +5.0 ps
+     - +10.8 ps, +5.4 ps
+     - at least +11.2 ps
+   * - Skew over all registers at SS
+     - 33.6 ps
+     - 65.6 ps
+     - at most 33.6 ps
+   * - Worst clock-pin slew at TT
+     - 33.5 ps
+     - 58.0 ps
+     - at most 40 ps
+   * - Mean insertion over all registers, SS and FF
+     - 330.4 and 196.5 ps
+     - 334.8 and 198.8 ps
+     - within 5 ps of 1.2's
+   * - Hold cells
+     - 3,833
+     - 4,007
+     - under 3,833, each class at its target below
+   * - Workload power at TT
+     - 67.6 mW
+     - 68.1 mW
+     - under 68.1 mW
+
+The setup and hold figures are release 1.0.1's, which revision B must not
+lose: a top that times the block flat reads hold inside it a few ps worse, so
+every timed hold path is repaired to 12 ps over the 8 ps of uncertainty, the
+margin that release 1.0 gave the chip. Skew is held to 1.0.1's, which the ECO
+doubled. The insertion is part of the slot, because the chip's tree is
+balanced to it, so it stays within 5 ps of 1.2's at each corner; the port
+budgets are tightened by as much (below). The pair rate (1.000) and the
+latency (15 cycles) are those of the RTL and do not change. SLVT stays within
+the specification's 32%.
+
+Constraints
+~~~~~~~~~~~
+
+Every port budget of both modes is 5 ps tighter than that of ``zevio_tex``:
+input and output delays are 5 ps larger with ``-max`` and 5 ps smaller with
+``-min``. The budgets count from the block's mean clock arrival, and a mean
+that drifts within the 5 ps window moves every port time by as much, so the
+block pays for the drift inside its own budgets and a chip can swap 1.2 for
+1.3 without touching its tree.
+
+The reset's functional bound is counted from the pin. ``rst_n`` is
+asynchronous, and its paths are bounded to 500 ps with
+``-ignore_clock_latency``, but an input delay against the register nearest
+the mean arrival brought that register's late insertion (about 350 ps at SS
+with 1.2's insertion) back into the launch, so the bound left about 130 ps of
+path. In the shift mode the same pin feeds the bypassed synchronizer's first
+stage, whose hold needs about 63 ps of delay at FF against the on-chip
+variation of the insertion (no reconvergence credit for a port), which is
+about 145 ps of delay cells at SS. The repairs could not meet both, which is
+why release 1.0.1 kept +5.0 ps there. Revision B sets ``rst_n``'s input delay
+against the clock edge, so the bound is 495 ps of path, as its comment says,
+and the shift-mode hold is repaired in full. The synchronizer's three flops
+are also clocked at the mean arrival (below), where in 1.0.1 the first
+stage's clock came 9 ps after that of the reference register at FF, 29 ps
+with the derates.
+
+Correlation
+~~~~~~~~~~~
+
+Releases 1.0.1 to 1.2 bounded the clock tree's wires to 60 um and repaired
+hold to 13 ps, because the flow's extraction read long clock wires faster
+than sign-off's. Revision B settles this by correlation first. Trial t1 was
+routed without the bound and with the released scripts, and signed off; then
+``make correlation`` timed the same layout in the flow's timer, each mode at
+SS and FF in a session of its own as sign-off does, once on the flow's
+parasitics and once on sign-off's, and compared it with sign-off's own
+endpoint tables at the worst 100 setup endpoints at SS and hold endpoints at
+FF of each mode, as sign-off ranks them, at every data endpoint of a register
+whose clock pin lies below a clock net longer than 60 um, and at the clock
+arrival of every such sink.
+
+.. list-table:: Flow minus sign-off on trial t1, ps (worst disagreement on either side)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Compared
+     - Flow's parasitics
+     - Sign-off's parasitics
+   * - Worst 100 hold at FF, both modes
+     - -0.0 to +3.3
+     - -0.0 to +0.1
+   * - Hold at FF below clock nets over 60 um, func / shift
+     - +7.1 / +7.3
+     - -2.9 to +0.1
+   * - Clock arrival at those sinks, SS / FF
+     - -8.6 / -6.7
+     - 0
+   * - Worst 100 setup at SS, func
+     - -17.3 to -0.3
+     - -12.5 to +1.0
+
+Sign-off's extraction (the kit's rules in the open extractor, on the DEF)
+reads long clock wires slower than the flow's, by up to 8.6 ps at the far
+sinks; the flow's own options changed nothing. With sign-off's parasitics the
+flow's timer agrees with sign-off's within 0.1 ps on the optimistic side for
+hold. What remains is on the safe side: a few cells with state-dependent arcs
+(``OA332x1``, up to 9 ps on one arc) and the input paths' reference register,
+which the SDC picks as it is read, so the parasitics are read before the SDC,
+as sign-off reads them.
+
+Revision B therefore closes on sign-off's parasitics of its own layout. After
+detailed routing and the flow's own routed repair, ``flow/revb/extract.tcl``
+extracts the routed layout as sign-off does, and ``flow/revb/close.tcl``
+repairs setup at SS and then hold at FF to the margin in both modes on that
+SPEF, places the new cells and routes the touched nets again; rounds repeat
+until one finds nothing under the margins (at most four). The final timing,
+the views and the hand-off SPEF read the last extraction. Only after this did
+the 60 um bound and the 13th ps of hold margin go. On trial t7, built that
+way, the comparison reads:
+
+.. list-table:: Flow minus sign-off on trial t7, ps
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Compared
+     - Flow
+   * - Clock arrival at the 1,396 sinks below clock nets over 60 um
+     - 0.00
+   * - Worst 100 hold at FF, both modes
+     - -0.03 to +0.04
+   * - Hold at FF below clock nets over 60 um, both modes
+     - -11.9 to +0.2
+   * - Worst 100 setup at SS, func / shift
+     - -7.9 to -0.0 / -1.1 to -0.7
+   * - Setup at SS below clock nets over 60 um, func / shift
+     - -11.4 to +0.4 / -14.9 to +2.1
+
+The flow now never reads hold more than 0.2 ps better than sign-off, nor
+functional setup more than 0.4 ps better; the larger differences are the
+flow's timer being more pessimistic. The shift mode's setup is up to 2.1 ps
+optimistic on paths with over 4.4 ns of slack. The record
+``runs/t1_revision_b.rst`` gives the worst endpoints of both trials.
+
+Clock tree
+~~~~~~~~~~
+
+The trunk runs from the west pin to the middle of the strip, as in 1.0.1,
+and the tree below its tap is built without a wire bound. Without the bound
+the tree is about 35 ps shorter at SS, and that delay goes back at the head
+of the shared trunk, so every register gets it and no skew comes with it:
+two ``HB1xp67`` delay cells before the first trunk buffer. Delay cells were
+chosen because the window asks for more delay at SS than a buffer gives for
+its FF delay (about 38 ps at SS against 18 ps at FF). In trial t7 the mean
+insertion over all registers is 331.0 ps at SS and 200.5 ps at FF.
+
+A clock gate whose registers lie more than 60 um from the median of its
+registers gets a copy beside each group of them, with the same inputs. In
+trial t4 a lane's queue gate had three registers 100 um and more from the
+rest, on wires of 113 and 152 um, and their clock came 12 to 20 ps after the
+rest of the tree once routed, which alone broke the skew bound. The 45 copies
+of trial t7 take 658 registers, and the skew at SS fell from 43.3 to 27.0 ps.
+The equivalence checks prove the copies, each of which has the inputs of its
+original.
+
+The memories come off the clock while the tree is built and go back on it
+afterwards, each leaf hung on the tree net whose arrival fits, and each net
+takes at most one new leaf. Every memory leaf has two buffers, one beside the
+driver of the tree net, so that the tree sees only a buffer's input, and one
+beside the memory's clock pin (25 fF), so that the pin's slew stays low: one
+buffer at the driver left 52 ps of slew at the pin (t5), and one at the pin
+put the long wire on a high tree net and moved the insertion and skew (t6).
+
+.. list-table:: Memory and synchronizer clocks in trial t7, against the registers' mean
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sinks
+     - At SS
+     - At FF
+   * - Tile macros, write and read clocks (one leaf each)
+     - -6.8 to +2.4 ps
+     - -2.6 to +2.1 ps
+   * - Texel banks (useful skew)
+     - -63.5 to -57.4 ps
+     - -38.8 to -35.5 ps
+   * - Reset synchronizer (a leaf of its own)
+     - -4.9 ps
+     - -1.4 ps
+
+Each tile macro gets one leaf buffer for its write clock and one for its
+read clock, at the registers' mean, because its write data is near-critical
+and can pay for no early clock. Only the texel banks take useful skew. Their
+inputs need the macros' 50 ps of hold, 8 ps of uncertainty and the 12 ps
+margin, about 70 ps after the clock edge at FF, of which the registers'
+clock-to-output and wires give about 30 to 35 ps, so about 35 to 40 ps of
+padding at each of their 296 input pins. Their clock is aimed 45 ps ahead of
+the mean at FF. Each pin group's skew is bounded by its setup slack at SS
+over the tree's SS-to-FF ratio (1.65): the tightest group, the address of
+bank 3, had +568.9 ps in trial t1 and +506.6 ps in t7, which allows over
+300 ps at FF. The banks' read data then launch early, and their hold into
+the registers at FF is still +134.1 ps (t7). The realized skew is 35.5 to
+38.8 ps at FF.
+
+The scan chains are restitched after the tree so that the flops of one leaf
+follow each other, as in 1.0.1, but the leaves follow each other in the
+order of a walk of the tree from the clock pin, so a shift path from one leaf
+to the next sees only the branches below a near common point. That took the
+scan-input hold cells from 1,134 (t3) to 228 (t4).
+
+The tree's repairs aim setup at 30 ps at SS after the tree and on the
+global routes (``-skip_last_gasp``, so that setup repair leaves the clock
+tree alone), for 1.0.1's +38.0 ps on register paths at sign-off with the
+flow's timer up to 8 ps more pessimistic. Hold is repaired to 12 ps at each
+stage, last after the last sizing.
+
+Hold cells
+~~~~~~~~~~
+
+The class targets were set from the census of trial t7, the first trial with
+the bank skew and the closing rounds, before the first full run, each
+rounded up to the next 50 for the spread between runs. ``make hold-cells
+REVB=1`` holds the layout to them.
+
+.. list-table:: Hold cells by the endpoint that they serve (``make hold-cells``)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Class
+     - 1.0.1
+     - 1.2
+     - Trial t7
+     - Target
+   * - scan input
+     - 822
+     - 874
+     - 181
+     - 200
+   * - register, from a register
+     - 1,281
+     - 1,390
+     - 658
+     - 700
+   * - macro input
+     - 1,220
+     - 1,220
+     - 565
+     - 600
+   * - register, from an input pin
+     - 505
+     - 517
+     - 658
+     - 700
+   * - output pin and scan enable
+     - 5
+     - 6
+     - 4
+     -
+   * - total
+     - 3,833
+     - 4,007
+     - 2,066
+     - under 3,833
+
+Input pins take more cells than in 1.0.1 because their budgets are 5 ps
+tighter at ``-min``; the other classes fell with the bank skew, the chains'
+order and the copied clock gates. Release 1.2's figures are counted on its
+own final parasitics.

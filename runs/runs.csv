@@ -27,3 +27,10 @@ e7,zevio_tex_eco1,659f1d4,signoff,8.6,0,5.4,0,0,50107,11676,46.2,1474.8,0.0,"BUF
 r13,zevio_tex,659f1d4,signoff,18.3,0,5.0,0,0,48878,11520,53.6,1474.8,0.0,"release 1.2 run, 1.0.1 rebuilt: layout byte for byte that of r12; SIGNOFF PASS in make signoff and in signoff run --release; handoff manifest in runs/r13_manifest.txt"
 r13,zevio_tex_1100,659f1d4,signoff,26.3,0,11.3,0,0,49253,11487,96.6,1440.9,0.0,"release 1.2 run, 1.1 rebuilt unchanged: SIGNOFF PASS in make signoff and in signoff run --release; handoff manifest in runs/r13_manifest_1100.txt"
 r13,zevio_tex_eco1,659f1d4,signoff,8.6,0,5.4,0,0,50107,11676,46.2,1474.8,0.0,"release 1.2, the alpha-test ECO: layout byte for byte that of e7; SIGNOFF PASS in make signoff (30 passed) and in signoff run --release (32 passed); 2182 cells added, 953 removed, 6829 nets rerouted, 0 moved; handoff manifest in runs/r13_manifest_eco1.txt"
+t1,zevio_tex_revb,uncommitted,signoff (timing),9.6,0,11.8,0,,,,,,,"correlation trial: the released tree and repairs without the 60 um bound, hold margin 13 ps; sign-off slack, clocks and electrical only; setup is the reset's bound; skew 32.7 ps, insertion 295.3/180.7 ps at SS/FF; 4426 hold cells; flow hold up to 7.3 ps better than sign-off below long clock nets"
+t2,zevio_tex_revb,uncommitted,route,7.2,0,4.2,0,0,,,,,,"own tree stage, closing rounds on sign-off's extraction: rst_n shift hold stuck at +4.2 ps (flow on sign-off's SPEF) against the reset's bound; skew 35.5 ps; 3799 hold cells"
+t3,zevio_tex_revb,uncommitted,route,54.5,0,12.1,0,0,,,,,,"reset bound counted from the pin, leaf buffers at their tree net's driver: skew 37.7 ps over 33.6; 3826 hold cells"
+t4,zevio_tex_revb,uncommitted,route,62.0,0,12.1,0,0,,,,,,"memory leaves by arrival, chains in the tree's order: scan-input hold cells 1134 to 228, 3112 in all; skew 43.3 ps from one gate's far registers"
+t5,zevio_tex_revb,uncommitted,route,53.0,0,12.1,0,0,,,,,,"45 copies of clock gates beside far registers, two delay cells at the trunk head: skew 31.3 ps, insertion 331.2/200.7 ps, 2029 hold cells; bank clock pin slew 52 ps at TT"
+t6,zevio_tex_revb,uncommitted,route,56.3,0,12.1,0,0,,,,,,memory leaf buffers beside the pin: FF insertion 204.8 ps and skew 38.3 ps over their targets
+t7,zevio_tex_revb,6eb64c7,signoff,59.3,0,12.0,0,0,46949,11445,116.6,1472.4,0.0,"two buffers to each memory leaf: every check passed but rebuilt and record (no views or row yet); skew 27.0 ps, slew 30.9 ps, insertion 331.0/200.5 ps, 2066 hold cells, 67.9 mW; flow and sign-off hold agree within 0.2 ps"

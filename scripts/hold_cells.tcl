@@ -65,10 +65,30 @@ foreach class [lsort [dict keys $classes]] {
     puts [format "hold_cells class %-13s cells %5d  e.g. %s" $class [dict get $classes $class] $shown]
 }
 
+# a level's targets (FLOW_HOLD_TARGETS, pairs of class or total and the most cells)
+set misses 0
+if {[info exists ::env(FLOW_HOLD_TARGETS)]} {
+    dict for {class most} $::env(FLOW_HOLD_TARGETS) {
+        if {$class eq "total"} {
+            set count [llength $hold_cells]
+        } else {
+            set count [expr {[dict exists $classes $class] ? [dict get $classes $class] : 0}]
+        }
+        set passed [expr {$count <= $most}]
+        if {!$passed} { incr misses }
+        puts [format "hold_cells check %s %s %d cells, at most %d" [expr {$passed ? "pass" : "FAIL"}] $class $count $most]
+    }
+}
+
 # one worst hold path into each memory, with the clock paths in full
 foreach memory [get_cells -filter "is_memory == 1" *] {
     set inputs [get_pins -of_objects $memory -filter "direction == input"]
     set path [lindex [find_timing_paths -to $inputs -path_delay min -group_path_count 1] 0]
     puts [format "hold_cells macro %-30s worst hold slack %6.1f" [get_name $memory] [get_property $path slack]]
     report_checks -to $inputs -path_delay min -format full_clock_expanded -digits 1
+}
+
+if {$misses} {
+    puts "hold_cells: $misses targets missed"
+    exit 1
 }

@@ -17,13 +17,14 @@ check [expr {[llength $enables] > 8000}] "[llength $enables] flop scan enables"
 check [expr {[llength $gate_enables] > 0}] "[llength $gate_enables] clock gate scan enables"
 set capture_enables [concat $enables $gate_enables]
 
-# each on the tree behind the pin's buffer, none on the pin's own net
+# each on the tree behind the pin's buffer, none on the pin's own net; a
+# delay cell that hold repair puts ahead of that buffer drives only the buffer
 set port_net [get_nets -of_objects [get_ports scan_en]]
 set direct {}
 foreach pin [get_pins -quiet -of_objects $port_net -filter "direction == input"] {
-    if {![string match BUF* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend direct [get_full_name $pin] }
+    if {![regexp {^(BUF|HB)} [get_property [get_cells -of_objects $pin] ref_name]]} { lappend direct [get_full_name $pin] }
 }
-check [expr {[llength $direct] == 0}] "loads on the scan_en pin's own net other than buffers: [llength $direct] [lrange $direct 0 3]"
+check [expr {[llength $direct] == 0}] "loads on the scan_en pin's own net other than buffers and delay cells: [llength $direct] [lrange $direct 0 3]"
 
 set reached 0
 foreach pin $capture_enables {
