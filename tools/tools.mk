@@ -135,7 +135,8 @@ check-clock: $(CTS_ODB) $(BUILD)/6_final.odb $(BUILD)/6_final.spef
 
 # hold cells by the kind of endpoint that they serve, at FF on the final wires
 hold-cells: $(BUILD)/6_final.odb $(BUILD)/6_final.spef
-	$(call run_logged,$(PNR_ENV) FLOW_PARASITICS=$(BUILD)/6_final.spef FLOW_INPUT=$(BUILD)/6_final.odb $(PNR) scripts/hold_cells.tcl,$(LOGS)/hold_cells.log)
+	$(call run_logged,$(PNR_ENV) FLOW_PARASITICS=$(BUILD)/6_final.spef FLOW_INPUT=$(BUILD)/6_final.odb \
+		$(if $(HOLD_TARGETS),FLOW_HOLD_TARGETS="$(HOLD_TARGETS)") $(PNR) scripts/hold_cells.tcl,$(LOGS)/hold_cells.log)
 	@grep -h "^hold_cells" $(LOGS)/hold_cells.log
 
 # worst setup at SS into the groups of registers that the ECO touches, on the
@@ -224,6 +225,7 @@ equiv-netlists: $(EQUIV_GOLDEN) $(EQUIV_CANDIDATE)
 	   echo "verilog_design2_top: '$(TOP)'"; \
 	   echo "liberty_files: ['$(subst $() ,'$(comma) ',$(strip $(SS_LIBS)))']"; \
 	   echo "registers: paired"; \
+	   $(if $(EQUIV_OPTIONS),echo "$(EQUIV_OPTIONS)";) \
 	   echo "golden_x: free"; \
 	   echo "clock: ['gpu_clk']"; \
 	   echo "constants: {scan_en: 0}"; \
