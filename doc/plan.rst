@@ -894,8 +894,11 @@ Targets
      - 68.1 mW
      - under 68.1 mW
 
-The setup and hold figures are release 1.0.1's, which revision B must not
-lose: a top that times the block flat reads hold inside it a few ps worse, so
+The slew target is held by the project's clock check (``make check-clock``),
+which counts the clock pins of registers, clock gates and memories at TT and
+reads 44.8 ps for 1.0.1 and 56.9 ps for 1.2 where sign-off reads 33.5 and
+58.0 ps. The setup and hold figures are release 1.0.1's, which revision B
+must not lose: a top that times the block flat reads hold inside it a few ps worse, so
 every timed hold path is repaired to 12 ps over the 8 ps of uncertainty, the
 margin that release 1.0 gave the chip. Skew is held to 1.0.1's, which the ECO
 doubled. The insertion is part of the slot, because the chip's tree is

@@ -419,8 +419,62 @@ threshold-voltage count, and two of its own: the committed frozen table
 against the layout (``make check-frozen-table``) and the LEF against that of
 ``zevio_tex`` (``make check-dropin ECO=1``).
 
+Release 1.3: revision B
+-----------------------
+
+Revision B (``zevio_tex_revb``) has the RTL, model and testbench of release
+1.2, as ``make eco-sources`` builds them, and the sign-off command runs the
+patched bench, coverage, mutants and gatesim on it as for 1.2. What is new is
+the layout, so its checks are those of the layout and the netlist:
+
+* every project check of ``zevio_tex`` (``make project-checks REVB=1``):
+  the scan shift through the 8 chains (1,091 and 1,092 flops, the even chains
+  inverting), the four-state reset on the RTL and the netlist, the floorplan
+  and scan check, the staging-file netlist, the threshold-voltage count
+  (0.6% SLVT, none in the staging file), the views and their small top, the
+  ``scan_en`` tree (settling 1,372 ps at SS), the latency bench (15 cycles),
+  the LEF against that of 1.0 (``make check-dropin REVB=1``);
+* the clock check with the level's targets (mean insertion within 5 ps of
+  1.2's at SS and FF, skew over all registers at SS at most 33.6 ps) and the
+  clock-pin slew at TT at most 40 ps;
+* the hold cells by class against the targets of the plan (``make
+  hold-cells REVB=1``);
+* equivalence: the placed netlist against the patched RTL with free
+  registers, and the final netlist against the placed one register by
+  register, with each copy of a clock gate taken as its original
+  (``make equiv-final REVB=1``). The copies power up alike by assumption,
+  which the checker states in its pass line. Against the RTL directly, with
+  free registers, the final netlist had no answer after 11 minutes and the
+  run was stopped. The sign-off command's own equiv and rtl checks compare
+  the final netlist with the synthesized netlist and the RTL.
+
+``make correlation REVB=1`` compares the flow's timing of the routed layout
+with a sign-off run's (the plan, section Revision B). It reads sign-off's
+endpoint tables and the flow's, and stops with an error when an endpoint is
+missing from either side, a table is missing or a line cannot be read.
+
+Each new check was seen to fail: the clock check's targets on trials t2,
+t3, t4 and t6 (skew 35.5 to 43.3 ps, FF insertion 204.8 ps); the slew check
+on t5 (52.0 ps at a bank's clock pin) and on t7 with its limit set to 30 ps;
+the hold-cell targets on t7 with a total of 2,000 and 150 scan-input cells
+asked; the correlation report on a copy of a flow table without one endpoint;
+the proof through the placed netlist on a copy of the final netlist whose
+first copied clock gate takes its enable from the wrong net (no answer,
+exit 2).
+
 Known weaknesses
 ----------------
+
+* Revision B's final netlist is proved equal to the RTL only through its
+  placed netlist, and the step from the placed netlist takes each copy of a
+  clock gate as its original, assuming that their latches power up alike.
+* The flow's timer still differs from sign-off's on the safe side: up to
+  12 ps more pessimistic on hold below long clock nets and up to 8 ps on
+  functional setup, from a few cells with state-dependent arcs. In the shift
+  mode it reads setup up to 2.1 ps better than sign-off, on paths with over
+  4.4 ns of slack.
+* Trials t2 to t6 of revision B had no sign-off run; their figures are the
+  flow's on sign-off's extraction and the project's checks.
 
 * Macro activity is exact only where the specification makes it so. Texel
   reads are held to a range where a pair shares words with a pair that was not

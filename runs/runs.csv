@@ -6,7 +6,7 @@ s1r,zevio_tex,2057ee2,placement,-14.1,-27.3,,,,40280,,92.2,1436.2,0.0,placement 
 s2,zevio_tex,cf4bc72,signoff,39.2,0,4.5,0,0,48388,11389,82.1,1456.8,0.0,SIGNOFF PASS from a clean clone; IR 2.75%; RTL freeze
 s3,zevio_tex,b45d11d,signoff,43.0,0,8.6,0,0,49961,11489,81.8,1452.0,0.0,SIGNOFF PASS from a clean clone; hold repaired to 12 ps; shader core ends reset with rst_n and the alternating conflict stream in the bench; IR 2.75%
 s4,zevio_tex,7d4a07e,signoff,32.2,0,11.3,0,0,47139,11315,76.9,1452.0,0.0,SIGNOFF FAIL on the rtl check only (time-out; passed alone with patience 2); lock passed; scan_en free in shift; scan_out gated by test_mode; chains by clock leaf; via resistance in extraction; M7 straps over the tile macros; IR 1.29%; 4119 hold cells
-r1,zevio_tex,449df07,signoff,32.2,0,11.3,0,0,47139,11315,76.9,1452.0,0.0,release 1.0: SIGNOFF PASS in make signoff and in signoff run --release (faults, rebuilt views, record); lock passed; layout of s4; handoff manifest in runs/r1_manifest.txt
+r1,zevio_tex,449df07,signoff,32.2,0,11.3,0,0,47139,11315,76.9,1452.0,0.0,"release 1.0: SIGNOFF PASS in make signoff and in signoff run --release (faults, rebuilt views, record); lock passed; layout of s4; handoff manifest in runs/r1_manifest.txt"
 r101,zevio_tex,e13221f,signoff,43.9,0,4.2,0,0,,,,,,1.0.1 candidate: SIGNOFF PASS in make signoff and --release; rtl check passed without patience (602 s and 567 s); hold only +4.2 ps behind a 190 um clock net under a lane clock gate; not released (see runs/r101_candidate.rst)
 g1,zevio_tex_1100,70715f1+,signoff,18.3,0,6.8,0,0,49365,11488,83.0,,,"first grade layout: synthesis at 909 ps, SLVT clock tree, SLVT rule armed (swapped none); every check passed but rebuilt and record (nothing committed yet); hold +6.8 ps behind a 192 um clock net; staging slack by the flow"
 g2,zevio_tex_1100,70715f1+,timing,34.3,0,-0.3,,,,,,,,"clock wires under 60 um: functional hold +11.2 ps, insertion 284 ps; the reset synchronizer input missed hold in shift by 0.3 ps (reset bound 454.5 ps); staging not taken"
@@ -34,3 +34,7 @@ t4,zevio_tex_revb,uncommitted,route,62.0,0,12.1,0,0,,,,,,"memory leaves by arriv
 t5,zevio_tex_revb,uncommitted,route,53.0,0,12.1,0,0,,,,,,"45 copies of clock gates beside far registers, two delay cells at the trunk head: skew 31.3 ps, insertion 331.2/200.7 ps, 2029 hold cells; bank clock pin slew 52 ps at TT"
 t6,zevio_tex_revb,uncommitted,route,56.3,0,12.1,0,0,,,,,,memory leaf buffers beside the pin: FF insertion 204.8 ps and skew 38.3 ps over their targets
 t7,zevio_tex_revb,6eb64c7,signoff,59.3,0,12.0,0,0,46949,11445,116.6,1472.4,0.0,"two buffers to each memory leaf: every check passed but rebuilt and record (no views or row yet); skew 27.0 ps, slew 30.9 ps, insertion 331.0/200.5 ps, 2066 hold cells, 67.9 mW; flow and sign-off hold agree within 0.2 ps"
+r14,zevio_tex,ffd14a9,signoff,18.3,0,5.0,0,0,48878,11520,53.6,1474.8,0.0,"release 1.3 run, 1.0.1 rebuilt: DEF byte for byte that of r12 and r13; SIGNOFF PASS in make signoff and in signoff run --release; handoff manifest in runs/r14_manifest.txt"
+r14,zevio_tex_1100,ffd14a9,signoff,26.3,0,11.3,0,0,49253,11487,96.6,1440.9,0.0,"release 1.3 run, 1.1 rebuilt unchanged; SIGNOFF PASS in make signoff and in signoff run --release; its hand-off now carries the grade's own functional SDC; manifest in runs/r14_manifest_1100.txt"
+r14,zevio_tex_eco1,ffd14a9,signoff,8.6,0,5.4,0,0,50107,11676,46.2,1474.8,0.0,"release 1.3 run, 1.2 rebuilt unchanged and its frozen table matched; SIGNOFF PASS in make signoff and in signoff run --release; manifest in runs/r14_manifest_eco1.txt"
+r14,zevio_tex_revb,ffd14a9,signoff,59.3,0,12.0,0,0,46949,11445,116.6,1472.4,0.0,"release 1.3, revision B: DEF byte for byte that of t7; SIGNOFF PASS in make signoff (29 passed) and in signoff run --release (31 passed); every own check passed; skew 27.0 ps, slew 34.0 ps, insertion 331.0/200.5 ps, 2066 hold cells, 67.9 mW; manifest in runs/r14_manifest_revb.txt"

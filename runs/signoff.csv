@@ -47,3 +47,19 @@ zevio_tex_eco1,setup_slack_ns,0.008574
 zevio_tex_eco1,synth_cells,37538
 zevio_tex_eco1,timed_endpoints,45923
 zevio_tex_eco1,wire_length_um,503832
+zevio_tex_revb,bench_alternate_pair_rate,1
+zevio_tex_revb,bench_cycles,5166
+zevio_tex_revb,bench_pair_rate,1
+zevio_tex_revb,cell_area_um2,7424.59
+zevio_tex_revb,core_area_um2,18492
+zevio_tex_revb,die_area_um2,19978.7
+zevio_tex_revb,excepted_endpoints,4
+zevio_tex_revb,exceptions,5
+zevio_tex_revb,hold_slack_ns,0.012046
+zevio_tex_revb,max_delays_ns,0.5
+zevio_tex_revb,period_ns,1
+zevio_tex_revb,power_mw,67.892
+zevio_tex_revb,setup_slack_ns,0.059251
+zevio_tex_revb,synth_cells,37722
+zevio_tex_revb,timed_endpoints,46058
+zevio_tex_revb,wire_length_um,487971
