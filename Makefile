@@ -36,10 +36,25 @@ endif
 # zevio_tex, with its own constraints (constraints/revb), flow settings and
 # stage scripts (flow/revb), so that nothing that rebuilds 1.0.1 changes
 REVB ?=
+
+# REVC=1 builds zevio_tex_revc, release 1.4 (revision C): revision B with
+# spare clusters placed before global placement, decaps locked before
+# detailed routing and a double-spacing rule on the clock nets above the
+# leaves. It takes revision B's sources, constraints and stages, with its own
+# settings, the spares' stage and global routes (flow/revc), and folders of
+# its own; what rebuilds revision B is unchanged.
+REVC ?=
+ifeq ($(REVC),1)
+REVB := 1
+endif
 ifeq ($(REVB),1)
 SUFFIX := _revb
 RTL := $(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,$(RTL_RELEASED))
 LEVEL_SETTINGS := flow/revb/settings.tcl
+endif
+ifeq ($(REVC),1)
+SUFFIX := _revc
+LEVEL_SETTINGS := flow/revc/settings.tcl
 endif
 LEVEL := $(TOP)$(SUFFIX)
 
@@ -62,14 +77,18 @@ endif
 CLOCK_TARGETS := $(if $(REVB),insertion_ss 334.8 insertion_ff 198.8 window 5 skew_ss 33.6)
 CLOCK_SLEW_LIMIT := $(if $(REVB),40,60)
 
+# revision C's rule on every clock net above the leaves, which the clock
+# check requires (flow/revc/settings.tcl names it)
+CLOCK_RULE := $(if $(REVC),clock_double_spacing)
+
 # revision B's hold cells: fewer than release 1.0.1's 3,833, and each class at
 # most its target from the trial layout t7 (the plan, Revision B)
 HOLD_TARGETS := $(if $(REVB),total 3832 scan_input 200 register 700 macro_input 600 input_port 700)
 
 # the stage scripts: revision B has its own for the clock tree, the global
 # routes and the final timing, and a closing stage of its own after routing
-CTS_TCL := $(if $(REVB),flow/revb/cts.tcl,flow/cts.tcl)
-GRT_TCL := $(if $(REVB),flow/revb/global_route.tcl,flow/global_route.tcl)
+CTS_TCL := $(if $(REVC),flow/revc/cts.tcl,$(if $(REVB),flow/revb/cts.tcl,flow/cts.tcl))
+GRT_TCL := $(if $(REVC),flow/revc/global_route.tcl,$(if $(REVB),flow/revb/global_route.tcl,flow/global_route.tcl))
 FINAL_TCL := $(if $(REVB),flow/revb/final.tcl,flow/final.tcl)
 SDC_FUNC := $(if $(REVB),constraints/revb/func.sdc,constraints/func$(if $(GRADE),_$(GRADE)).sdc)
 SDC_SHIFT := $(if $(REVB),constraints/revb/shift.sdc,constraints/shift.sdc)
@@ -80,7 +99,7 @@ SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 .PHONY: all synth floorplan place cts route hold-cells check-scan-enable flow-ci equiv early check-floorplan staging-report staging-report-final check-clock latency ci function \
 	gds lef lib netlist spef sdc picture placement-picture pin-table handoff views equiv-final eco signoff signoff-run project-checks check-views view-top \
 	ir-breakdown ir-map equiv-frozen equiv-netlists register-names pin-file vt-census check-dropin signoff-level place-1100 signoff-1100 handoff-1100 grade-preview \
-	eco-sources signoff-eco1 handoff-eco1 hold-classes setup-groups place-revb signoff-revb handoff-revb clean FORCE
+	eco-sources signoff-eco1 handoff-eco1 hold-classes setup-groups place-revb signoff-revb handoff-revb place-revc signoff-revc handoff-revc clean FORCE
 all: place check-floorplan staging-report
 
 synth: $(BUILD)/1_synth.v
@@ -111,7 +130,12 @@ $(BUILD)/2_1_floorplan.sum: $(BUILD)/1_synth.v flow/setup.tcl $(LAYOUT_HOOKS) fl
 $(BUILD)/2_3_pdn.sum: $(BUILD)/2_2_scan.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/pdn.tcl $(LEVEL_SETTINGS) FORCE
 	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
 
-$(BUILD)/3_1_global.sum: $(BUILD)/2_3_pdn.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/scan.tcl flow/global_place.tcl $(SDC_FUNC) $(LEVEL_SETTINGS) FORCE
+# revision C's spare clusters stand in the rows before global placement
+GLOBAL_INPUT := $(BUILD)/$(if $(REVC),2_4_spares,2_3_pdn).odb
+$(BUILD)/2_4_spares.sum: $(BUILD)/2_3_pdn.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/revc/spares.tcl $(LEVEL_SETTINGS) FORCE
+	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
+
+$(BUILD)/3_1_global.sum: $(GLOBAL_INPUT) flow/setup.tcl $(LAYOUT_HOOKS) flow/scan.tcl flow/global_place.tcl $(SDC_FUNC) $(LEVEL_SETTINGS) FORCE
 	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
 
 $(BUILD)/3_place.sum: $(BUILD)/3_1_global.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/place.tcl $(SDC_FUNC) $(LEVEL_SETTINGS) FORCE
@@ -120,7 +144,7 @@ $(BUILD)/3_place.sum: $(BUILD)/3_1_global.odb flow/setup.tcl $(LAYOUT_HOOKS) flo
 $(BUILD)/4_cts.sum: $(BUILD)/3_place.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/clock.tcl flow/scan.tcl flow/vt.tcl $(CTS_TCL) $(if $(REVB),flow/revb/scan_order.tcl) $(SDC_FUNC) $(LEVEL_SETTINGS) FORCE
 	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
 
-$(BUILD)/5_1_grt.sum: $(BUILD)/4_cts.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/vt.tcl $(GRT_TCL) $(SDC_FUNC) $(SDC_SHIFT) $(LEVEL_SETTINGS) FORCE
+$(BUILD)/5_1_grt.sum: $(BUILD)/4_cts.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/vt.tcl $(GRT_TCL) $(if $(REVC),flow/revc/clock_rule.tcl flow/revc/decaps.tcl flow/revc/decap_share.tcl) $(SDC_FUNC) $(SDC_SHIFT) $(LEVEL_SETTINGS) FORCE
 	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
 
 $(BUILD)/5_2_route.sum: $(BUILD)/5_1_grt.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/route.tcl $(SDC_FUNC) $(LEVEL_SETTINGS) FORCE
@@ -263,6 +287,7 @@ signoff:
 	$(MAKE) signoff-level GRADE=1100 || status=1; \
 	$(MAKE) signoff-level ECO=1 || status=1; \
 	$(MAKE) signoff-level REVB=1 || status=1; \
+	$(MAKE) signoff-level REVC=1 || status=1; \
 	exit $$status
 
 # one level: -k runs the sign-off command and the checks, and either fails it
@@ -291,6 +316,24 @@ signoff-revb:
 handoff-revb:
 	$(MAKE) REVB=1 handoff
 
+# release 1.4, revision C, to placement, to sign-off and hand-off
+place-revc:
+	$(MAKE) REVC=1 place
+signoff-revc:
+	$(MAKE) signoff-level REVC=1
+handoff-revc:
+	$(MAKE) REVC=1 handoff
+
+# revision C's decap share in each bin, from revision B's repair cells on its
+# routed layout; the table is committed, and make rebuilds revision B for it
+.PHONY: decap-share
+decap-share:
+	$(MAKE) REVB=1 build/flow_revb/5_1_grt.def build/flow_revb/6_final.def
+	python3 -B scripts/decap_share.py --before build/flow_revb/5_1_grt.def --after build/flow_revb/6_final.def \
+		--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+		$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+		--source "revision B's layouts before detailed routing and final" --out flow/revc/decap_share.tcl
+
 # SIGNOFF_ARGS passes options such as --record to the sign-off command
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
@@ -313,7 +356,25 @@ check-frozen-table: $(BUILD)/6_final.def scripts/frozen_table.py
 # grade is held to the slot of zevio_tex
 LEVEL_CHECKS := register-names flow-ci check-floorplan staging-report staging-report-final check-clock check-scan-enable \
 	check-views view-top equiv equiv-final scan-sim reset-sim staging-netlist vt-census
-project-checks: $(LEVEL_CHECKS) $(if $(GRADE),check-dropin,$(if $(ECO),check-dropin check-frozen-table latency,$(if $(REVB),check-dropin latency hold-cells,equiv-frozen latency)))
+project-checks: $(LEVEL_CHECKS) $(if $(GRADE),check-dropin,$(if $(ECO),check-dropin check-frozen-table latency,$(if $(REVB),check-dropin latency hold-cells $(if $(REVC),spare-report decap-count),equiv-frozen latency)))
+
+# revision C's spare clusters: their content, ties, open outputs and place,
+# the worst distance from a standard cell to the nearest cluster, and the
+# spares' share of the standard-cell area, on the final layout by default
+SPARE_DEF ?= $(BUILD)/6_final.def
+SPARE_CLUSTERS := 33
+.PHONY: spare-report decap-count
+spare-report: $(SPARE_DEF) scripts/spare_report.py scripts/def_reader.py
+	@mkdir -p $(CHECKS)
+	python3 -B scripts/spare_report.py --platform $(PLATFORM_DIR) --def $(SPARE_DEF) --clusters $(SPARE_CLUSTERS) \
+		--max-distance 25 --min-share 1.0 --max-share 2.0 \
+		--map $(CHECKS)/spare_map.csv --rst $(CHECKS)/spare_map.rst | tee $(CHECKS)/spare_report.log
+
+# revision C's decaps: the same cells, locked and in the same places, from
+# the layout before detailed routing to the final one
+decap-count: $(BUILD)/5_1_grt.def $(BUILD)/6_final.def scripts/decap_count.py scripts/def_reader.py
+	@mkdir -p $(CHECKS)
+	python3 -B scripts/decap_count.py --platform $(PLATFORM_DIR) --placed $(BUILD)/5_1_grt.def --final $(BUILD)/6_final.def | tee $(CHECKS)/decap_count.log
 
 # the equivalence step on the final netlist, with its hold cells and tree.
 # Revision B copies clock gates beside far registers, and against the RTL
