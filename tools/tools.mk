@@ -26,8 +26,12 @@ $(BUILD)/2_1_floorplan.odb $(BUILD)/2_1_floorplan.def $(BUILD)/2_2_scan.odb $(BU
 $(BUILD)/2_3_pdn.odb $(BUILD)/2_3_pdn.def &: $(BUILD)/2_3_pdn.sum
 	$(call run_logged,$(PNR_ENV) FLOW_INPUT=$(BUILD)/2_2_scan.odb $(PNR) flow/pdn.tcl,$(LOGS)/2_3_pdn.log)
 
+$(BUILD)/2_4_spares.odb $(BUILD)/2_4_spares.def &: $(BUILD)/2_4_spares.sum
+	$(call run_logged,$(PNR_ENV) FLOW_INPUT=$(BUILD)/2_3_pdn.odb $(PNR) flow/revc/spares.tcl,$(LOGS)/2_4_spares.log)
+	@grep -h "^spares: [0-9]" $(LOGS)/2_4_spares.log
+
 $(BUILD)/3_1_global.odb $(BUILD)/3_1_global.def $(BUILD)/3_1_global.v &: $(BUILD)/3_1_global.sum
-	$(call run_logged,$(PNR_ENV) FLOW_INPUT=$(BUILD)/2_3_pdn.odb $(PNR) flow/global_place.tcl,$(LOGS)/3_1_global.log)
+	$(call run_logged,$(PNR_ENV) FLOW_INPUT=$(GLOBAL_INPUT) $(PNR) flow/global_place.tcl,$(LOGS)/3_1_global.log)
 	@grep -h "^scan:" $(LOGS)/3_1_global.log
 
 $(BUILD)/3_place.odb $(BUILD)/3_place.def $(BUILD)/3_place.v &: $(BUILD)/3_place.sum
@@ -121,7 +125,7 @@ staging-report-final: $(BUILD)/6_final.odb $(BUILD)/6_final.spef
 	@grep -h "^staging_\|^design_" $(LOGS)/staging_report_final.log | tee $(BUILD)/staging_report_final.txt
 
 # clock insertion, skew and port-register skew after the tree and on the final wires
-check-clock: $(CTS_ODB) $(BUILD)/6_final.odb $(BUILD)/6_final.spef
+check-clock: $(CTS_ODB) $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(if $(CLOCK_RULE),$(BUILD)/6_final.def)
 	@mkdir -p $(LOGS)
 	@status=0; \
 	$(PNR_ENV) FLOW_PARASITICS=placement FLOW_INPUT=$(CTS_ODB) $(PNR) scripts/check_clock.tcl > $(LOGS)/check_clock_cts.log 2>&1 || status=1; \
@@ -129,7 +133,10 @@ check-clock: $(CTS_ODB) $(BUILD)/6_final.odb $(BUILD)/6_final.spef
 		$(if $(CLOCK_TARGETS),FLOW_CLOCK_TARGETS="$(CLOCK_TARGETS)") $(PNR) scripts/check_clock.tcl > $(LOGS)/check_clock_final.log 2>&1 || status=1; \
 	$(PNR_ENV) FLOW_PARASITICS=$(BUILD)/6_final.spef FLOW_INPUT=$(BUILD)/6_final.odb FLOW_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
 		$(PNR) scripts/clock_slew.tcl > $(LOGS)/check_clock_slew.log 2>&1 || status=1; \
-	grep -h "^check\|^clock_\|^port_\|^Error" $(LOGS)/check_clock_cts.log $(LOGS)/check_clock_final.log $(LOGS)/check_clock_slew.log; \
+	$(if $(CLOCK_RULE),python3 -B scripts/clock_rule.py --platform $(PLATFORM_DIR) --def $(BUILD)/6_final.def --rule $(CLOCK_RULE) --require \
+		> $(LOGS)/check_clock_rule.log 2>&1 || status=1;) \
+	grep -h "^check\|^clock_\|^port_\|^Error" $(LOGS)/check_clock_cts.log $(LOGS)/check_clock_final.log $(LOGS)/check_clock_slew.log \
+		$(if $(CLOCK_RULE),$(LOGS)/check_clock_rule.log); \
 	test $$status -eq 0 || echo "failed, see $(LOGS)/check_clock_*.log"; \
 	exit $$status
 
