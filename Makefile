@@ -370,6 +370,15 @@ spare-report: $(SPARE_DEF) scripts/spare_report.py scripts/def_reader.py
 		--max-distance 25 --min-share 1.0 --max-share 2.0 \
 		--map $(CHECKS)/spare_map.csv --rst $(CHECKS)/spare_map.rst | tee $(CHECKS)/spare_report.log
 
+# revision C's spare cells' power, the spare flops' clock power on a line of
+# its own, from the instance table of a sign-off run (its folder in SIGNOFF_OUT)
+.PHONY: spare-power
+spare-power: scripts/spare_power.py scripts/def_reader.py
+	@test -f $(SIGNOFF_OUT)/power/instances.tsv || { echo "$(SIGNOFF_OUT)/power/instances.tsv is missing: run the sign-off command first"; exit 1; }
+	@mkdir -p $(CHECKS)
+	python3 -B scripts/spare_power.py --platform $(PLATFORM_DIR) --instances $(SIGNOFF_OUT)/power/instances.tsv --def $(BUILD)/6_final.def \
+		--liberty $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib | tee $(CHECKS)/spare_power.log
+
 # revision C's decaps: the same cells, locked and in the same places, from
 # the layout before detailed routing to the final one
 decap-count: $(BUILD)/5_1_grt.def $(BUILD)/6_final.def scripts/decap_count.py scripts/def_reader.py
@@ -530,12 +539,15 @@ view-top: $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib scripts/view_top.py scri
 # grade to placement with its early sign-off run, the ECO's testbench,
 # coverage and mutants on its patched RTL, and revision B to placement with
 # its early sign-off run, placement checks and the equivalence of its placed
-# netlist with the patched RTL
+# netlist with the patched RTL, and revision C as far, with its spare report
+# on the placed layout
 ci: function
 	$(MAKE) latency place register-names flow-ci check-floorplan staging-report equiv early
 	$(MAKE) GRADE=1100 place register-names flow-ci check-floorplan staging-report early
 	$(MAKE) ECO=1 function
 	$(MAKE) REVB=1 place register-names flow-ci check-floorplan staging-report equiv early
+	$(MAKE) REVC=1 place register-names flow-ci check-floorplan staging-report equiv early
+	$(MAKE) REVC=1 spare-report SPARE_DEF=build/flow_revc/3_place.def
 
 clean:
 	rm -rf $(BUILD)

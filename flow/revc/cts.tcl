@@ -276,6 +276,29 @@ proc hang_leaf {iterms targets name cell reach {two_stages 0}} {
     puts "cts: $name hung on $net_name: $text"
 }
 
+# each spare flop on the ungated leaf net whose driver stands nearest
+set leaves {}
+foreach net [tree_nets] {
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            incr registers
+        }
+    }
+    if {$registers} { lappend leaves [list $net {*}[lrange [[[net_driver $net] findITerm Y] getAvgXY] 1 2]] }
+}
+foreach iterm $spare_pins {
+    lassign [$iterm getAvgXY] found x y
+    set best {}
+    foreach leaf $leaves {
+        lassign $leaf net driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $net] }
+    }
+    $iterm connect [lindex $best 1]
+}
+puts "cts: [llength $spare_pins] spare flops on the nearest of [llength $leaves] ungated leaves"
+
 estimate_parasitics -placement
 set mean_ff [mean_register_arrival ff]
 puts [format "cts: mean register arrival before the memories %.1f ps at SS, %.1f ps at FF" [mean_register_arrival ss] $mean_ff]
@@ -311,29 +334,6 @@ foreach inst [$block getInsts] {
 }
 if {[llength $reset_pins] != 3} { error "the reset synchronizer has [llength $reset_pins] flops, not 3" }
 hang_leaf $reset_pins [dict create ss $mean_ss ff $mean_ff] u_reset_sync BUFx4_ASAP7_75t_$clock_flavour 80
-
-# each spare flop on the ungated leaf net whose driver stands nearest
-set leaves {}
-foreach net [tree_nets] {
-    set registers 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-            incr registers
-        }
-    }
-    if {$registers} { lappend leaves [list $net {*}[lrange [[[net_driver $net] findITerm Y] getAvgXY] 1 2]] }
-}
-foreach iterm $spare_pins {
-    lassign [$iterm getAvgXY] found x y
-    set best {}
-    foreach leaf $leaves {
-        lassign $leaf net driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $net] }
-    }
-    $iterm connect [lindex $best 1]
-}
-puts "cts: [llength $spare_pins] spare flops on the nearest of [llength $leaves] ungated leaves"
 
 detailed_placement
 if {$clock_flavour eq "SL"} { set_dont_use $tree_buffers }

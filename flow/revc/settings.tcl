@@ -27,6 +27,10 @@ set spare_channel_sets {gates 1 flops 1}
 # the double-spacing rule of the clock nets above the leaves
 set clock_rule clock_double_spacing
 
+# the trunk's delay cells, set on routed trials with the rule: two HB1xp67
+# (revision B's) left the mean insertion at 318.0 ps at SS and 190.0 ps at FF
+set trunk_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
+
 # decaps: bins of columns by rows over the core, each with its share of the
 # free area (flow/revc/decap_share.tcl, from revision B's repair cells there)
 set decap_bins {12 3}
