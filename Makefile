@@ -97,7 +97,7 @@ LOGS := $(BUILD)/logs
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 
 .PHONY: all synth floorplan place cts route hold-cells check-scan-enable flow-ci equiv early check-floorplan staging-report staging-report-final check-clock latency ci function \
-	gds lef lib netlist spef sdc picture placement-picture pin-table handoff views equiv-final eco signoff signoff-run project-checks check-views view-top \
+	gds lef lib netlist spef sdc picture placement-picture spare-picture pin-table handoff views equiv-final eco signoff signoff-run project-checks check-views view-top \
 	ir-breakdown ir-map equiv-frozen equiv-netlists register-names pin-file vt-census check-dropin signoff-level place-1100 signoff-1100 handoff-1100 grade-preview \
 	eco-sources signoff-eco1 handoff-eco1 hold-classes setup-groups place-revb signoff-revb handoff-revb place-revc signoff-revc handoff-revc clean FORCE
 all: place check-floorplan staging-report
@@ -226,6 +226,13 @@ placement-picture: $(BUILD)/reports/placement.png
 $(BUILD)/reports/placement.png: $(BUILD)/6_final.def scripts/placement_picture.py
 	@mkdir -p $(@D)
 	$(call run_logged,python3 -B scripts/placement_picture.py --platform $(PLATFORM_DIR) --def $< --out $@,$(LOGS)/placement_picture.log)
+
+# the same picture with revision C's spare cells, their numbered clusters and
+# the decaps marked
+spare-picture: $(BUILD)/reports/spares.png
+$(BUILD)/reports/spares.png: $(BUILD)/6_final.def scripts/placement_picture.py
+	@mkdir -p $(@D)
+	$(call run_logged,python3 -B scripts/placement_picture.py --platform $(PLATFORM_DIR) --def $< --out $@ --mark-spares,$(LOGS)/spare_picture.log)
 
 # static IR drop of the routed layout at the workload power of a sign-off run,
 # split by layer along the worst node's main current path; neither target
@@ -488,7 +495,7 @@ staging-file-report:
 # the views that integration receives, from the layout that make signoff
 # builds; RUN names the run in runs/runs.csv, and RELEASE=1 needs a clean tree
 HANDOFF := build/handoff$(SUFFIX)
-handoff: gds lef lib netlist spef sdc staging-report-final staging-netlist
+handoff: gds lef lib netlist spef sdc staging-report-final staging-netlist $(if $(REVC),spare-report)
 	@test -n "$(RUN)" || { echo "name the run that made the layout: make handoff RUN=NAME"; exit 1; }
 	$(MAKE) staging-file-report RUN=$(RUN)
 	python3 -B scripts/handoff.py --out $(HANDOFF) --run $(RUN) $(if $(RELEASE),--clean) \
@@ -497,7 +504,8 @@ handoff: gds lef lib netlist spef sdc staging-report-final staging-netlist
 		$(VIEWS)/$(TOP)_ss.lib=$(LEVEL)_ss.lib $(VIEWS)/$(TOP)_ff.lib=$(LEVEL)_ff.lib \
 		$(BUILD)/6_final.v=$(LEVEL).v $(BUILD)/6_final.spef=$(LEVEL)_ss.spef $(BUILD)/6_final.spef=$(LEVEL)_ff.spef \
 		$(VIEWS)/func.sdc=$(LEVEL)_func.sdc $(VIEWS)/shift.sdc=$(LEVEL)_shift.sdc \
-		runs/runs.csv=runs.csv $(BUILD)/reports/staging_file_report.rst=staging_file_report.rst
+		runs/runs.csv=runs.csv $(BUILD)/reports/staging_file_report.rst=staging_file_report.rst \
+		$(if $(REVC),$(CHECKS)/spare_map.csv=$(LEVEL)_spare_map.csv)
 
 # the committed views of a release, copied from the layout just built; each
 # whole sign-off run holds them to the layout that it judges

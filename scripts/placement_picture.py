@@ -34,6 +34,17 @@ BUFFERS = re.compile(r"(rebuffer|hold|input|output|load_slew|split|wire|max_cap|
 TAPS_AND_FILL = re.compile(r"(TAPCELL|FILLER|DECAP)")
 MACROS = re.compile(r"fake(ram|regfile)_\w+")
 
+# spare cells and decaps, marked on request
+SPARE = re.compile(r"spare_c(\d\d)_")
+DECAP = re.compile(r"DECAPx\d+_")
+MARKS = [("spare cells", 0xff00ff), ("decaps", 0xb9e3a8)]
+
+# Each color is a layer drawn above those made before it, so the clusters'
+# outlines and labels take colors that no cell uses.
+CLUSTER = 0x7a007a
+LABEL_PLATE = 0xffffff
+LABEL_HEIGHT = 24
+
 MACRO_FILL = 0xf6f6f6
 OUTLINE = 0x202020
 TEXT = 0x202020
@@ -386,22 +397,64 @@ def add_comment(path, comment):
     open(path, "wb").write(data[:header_end] + chunk + data[header_end:])
 
 
-def draw_cells(drawing, cells):
+def draw_cells(drawing, cells, marks=False):
     counts = {}
     macros = []
+    colors = {**UNIT_COLORS, **dict(OTHER), **dict(MARKS)}
     for name, master, box in cells:
         if MACROS.fullmatch(master):
             macros.append((name, box))
             continue
-        kind = classify(name, master)
+        if marks and SPARE.match(name):
+            kind = "spare cells"
+        elif marks and DECAP.match(master):
+            kind = "decaps"
+        else:
+            kind = classify(name, master)
         counts[kind] = counts.get(kind, 0) + 1
-        drawing.box(UNIT_COLORS[kind] if kind in UNIT_COLORS else dict(OTHER)[kind], box)
+        drawing.box(colors[kind], box)
 
     for name, box in macros:
         drawing.box(MACRO_FILL, box)
         drawing.frame(OUTLINE, box, 3 * drawing.pixel)
         drawing.text(TEXT, name.split(".")[0], box.center().x, box.center().y, align="center", rotate=True)
     return counts, len(macros)
+
+
+def draw_clusters(drawing, die, cells):
+    """An outline around each spare cluster and its number on a plate above it, or below where there is no room."""
+    pixel = drawing.pixel
+    clusters = {}
+    for name, _, box in cells:
+        spare = SPARE.match(name)
+        if spare:
+            clusters[spare.group(1)] = clusters.get(spare.group(1), db.DBox()) + box
+    if not clusters:
+        fail("no spare cells (spare_cNN_*) to mark")
+
+    # the plate's layer comes first, so that the labels stay above it
+    drawing.layer(LABEL_PLATE)
+    outlines = {number: box.enlarged(4 * pixel, 4 * pixel) for number, box in clusters.items()}
+    plates = []
+    for number, outline in sorted(outlines.items()):
+        label = f"c{number}"
+        width = drawing.text_width(label, LABEL_HEIGHT) + 8 * pixel
+        height = (LABEL_HEIGHT + 4) * pixel
+        center = outline.center().x
+        above = db.DBox(center - width / 2, outline.top, center + width / 2, outline.top + height)
+        below = db.DBox(center - width / 2, outline.bottom - height, center + width / 2, outline.bottom)
+        for plate in (above, below):
+            others = plates + [other for key, other in outlines.items() if key != number]
+            inside = die.contains(plate.p1) and die.contains(plate.p2)
+            if inside and not any(plate.overlaps(other) for other in others):
+                break
+        else:
+            fail(f"no room for the label of spare cluster {label}")
+        plates.append(plate)
+        drawing.frame(CLUSTER, outline, 3 * pixel)
+        drawing.box(LABEL_PLATE, plate)
+        drawing.text(CLUSTER, label, plate.center().x, plate.center().y, LABEL_HEIGHT, align="center")
+    return len(clusters)
 
 
 def draw_pins(drawing, die, pins):
@@ -458,12 +511,16 @@ def draw_pins(drawing, die, pins):
     return top, bottom
 
 
-def draw_legend(drawing, left, top, right):
+def draw_legend(drawing, left, top, right, marks=False):
     """A column for each group of units, then the other cells, the macro and a scale; returns its lowest line."""
     pixel = drawing.pixel
     swatch = 28 * pixel
     gap = 10 * pixel
     columns = COLUMNS + [("other cells", OTHER), ("", [("SRAM macro", None), ("20 um", "scale")])]
+    if marks:
+        spare, decap = MARKS
+        columns[-2] = ("other cells", OTHER[:-1] + [decap, OTHER[-1]])
+        columns[-1] = ("", [("SRAM macro", None), spare, ("spare cluster cNN", "cluster"), ("20 um", "scale")])
     x = left
     lowest = top
     for heading, entries in columns:
@@ -476,6 +533,9 @@ def draw_legend(drawing, left, top, right):
             if color is None:
                 drawing.box(MACRO_FILL, box)
                 drawing.frame(OUTLINE, box, 3 * pixel)
+            elif color == "cluster":
+                drawing.box(dict(MARKS)["spare cells"], box.enlarged(-7 * pixel, -7 * pixel))
+                drawing.frame(CLUSTER, box.enlarged(-1.5 * pixel, -1.5 * pixel), 3 * pixel)
             elif color == "scale":
                 box = db.DBox(x, y - 1.5 * pixel, x + 20, y + 1.5 * pixel)
                 drawing.box(OUTLINE, box)
@@ -495,6 +555,8 @@ def main():
     parser.add_argument("--platform", required=True, help="the ASAP7 platform folder, for the cells' LEF")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--out", required=True, help="PNG to write")
+    parser.add_argument("--mark-spares", action="store_true",
+                        help="mark the spare cells, their clusters and the decaps in colors of their own")
     parser.add_argument("--font", default="/usr/share/fonts/truetype/dejavu/DejaVuSans.ttf", help="a TrueType font")
     arguments = parser.parse_args()
 
@@ -504,19 +566,27 @@ def main():
     # the die fills the width but for the west labels
     pixel = die.width() / (IMAGE_WIDTH - WEST_MARGIN - MARGIN)
     drawing = Drawing(pixel, Font(arguments.font))
-    counts, macros = draw_cells(drawing, cells)
+    counts, macros = draw_cells(drawing, cells, arguments.mark_spares)
+    if arguments.mark_spares:
+        clusters = draw_clusters(drawing, die, cells)
     drawing.frame(OUTLINE, die, 3 * pixel)
     top, bottom = draw_pins(drawing, die, pins)
     left = die.left - (WEST_MARGIN - MARGIN / 2) * pixel
     right = left + IMAGE_WIDTH * pixel
-    lowest = draw_legend(drawing, left + MARGIN / 2 * pixel, bottom - 30 * pixel, right - MARGIN / 2 * pixel)
+    lowest = draw_legend(drawing, left + MARGIN / 2 * pixel, bottom - 30 * pixel, right - MARGIN / 2 * pixel,
+                         arguments.mark_spares)
 
     height = drawing.save(arguments.out, db.DBox(left, lowest - 30 * pixel, right, top + MARGIN * pixel))
     add_comment(arguments.out, f"generated by scripts/placement_picture.py from {arguments.def_path}")
     print(f"placement_picture: {arguments.out}, {IMAGE_WIDTH} x {height} px, {len(cells)} cells, {macros} macros, "
           f"{len(pins)} signal pins")
-    for kind in list(UNIT_COLORS) + [name for name, _ in OTHER]:
+    kinds = list(UNIT_COLORS) + [name for name, _ in OTHER]
+    if arguments.mark_spares:
+        kinds += [name for name, _ in MARKS]
+    for kind in kinds:
         print(f"placement_picture: {kind:15s} {counts.get(kind, 0):7d} cells")
+    if arguments.mark_spares:
+        print(f"placement_picture: spare clusters  {clusters:7d}")
 
 
 if __name__ == "__main__":
