@@ -38,3 +38,14 @@ r14,zevio_tex,ffd14a9,signoff,18.3,0,5.0,0,0,48878,11520,53.6,1474.8,0.0,"releas
 r14,zevio_tex_1100,ffd14a9,signoff,26.3,0,11.3,0,0,49253,11487,96.6,1440.9,0.0,"release 1.3 run, 1.1 rebuilt unchanged; SIGNOFF PASS in make signoff and in signoff run --release; its hand-off now carries the grade's own functional SDC; manifest in runs/r14_manifest_1100.txt"
 r14,zevio_tex_eco1,ffd14a9,signoff,8.6,0,5.4,0,0,50107,11676,46.2,1474.8,0.0,"release 1.3 run, 1.2 rebuilt unchanged and its frozen table matched; SIGNOFF PASS in make signoff and in signoff run --release; manifest in runs/r14_manifest_eco1.txt"
 r14,zevio_tex_revb,ffd14a9,signoff,59.3,0,12.0,0,0,46949,11445,116.6,1472.4,0.0,"release 1.3, revision B: DEF byte for byte that of t7; SIGNOFF PASS in make signoff (29 passed) and in signoff run --release (31 passed); every own check passed; skew 27.0 ps, slew 34.0 ps, insertion 331.0/200.5 ps, 2066 hold cells, 67.9 mW; manifest in runs/r14_manifest_revb.txt"
+t8,zevio_tex_revc,uncommitted,route,43.7,0,12.1,0,0,,,,,,"first revision C layout: grid spots snapped into the narrow macro channels (three clusters in the channel of u_bank0 and u_bank1); global routes at 141% of capacity at that channel's foot; setup 43.7 ps; grid spots moved north past the macros after it"
+t9,zevio_tex_revc,2e684bf,signoff,57.2,0,12.0,0,0,48635,7551,,,,"spare flops as sinks of the tree: 1,063 clock buffers against 516, 13 levels; insertion 345.0/207.7 ps with the clock rule; every sign-off check passed but rebuilt and record (no views yet); power 68.64 mW, over the 68.1 mW target"
+t10,zevio_tex_revc,uncommitted,route,60.3,0,12.1,0,0,,,,,,"t9 without the clock rule: insertion 359.9/217.8 ps, skew 28.3 ps; the rule took 14.9/10.1 ps out of the insertion"
+t11,zevio_tex_revc,uncommitted,route,57.8,0,12.1,0,0,,,,,,"spare flops hung on the nearest ungated leaves after the tree (516 buffers); revision B's two HB1xp67: insertion 318.0/190.0 ps, below the window"
+t12,zevio_tex_revc,uncommitted,route,57.9,0,12.1,0,0,,,,,,"HB2xp67 then HB1xp67 at the trunk's head: insertion 331.1/197.7 ps, skew 27.0 ps, slew 31.5 ps"
+t13,zevio_tex_revc,b7e5df4,signoff,52.5,0,12.0,0,0,48727,7557,105.1,1466.4,0.0,"HB1xp67 then HB2xp67: insertion 332.8/199.3 ps, skew 29.9 ps, slew 33.0 ps; every check passed but record (no row yet); 67.84 mW; spare worst distance 23.8 um, 1.19%; 16,686 decaps; register hold cells 1,123 and scan-input 204 over the class targets 700 and 200"
+t14,zevio_tex_revc,uncommitted,route,49.8,0,12.1,0,0,,,,,,"t13 without the clock rule: insertion 343.1/204.8 ps, skew 34.9 ps, slew 34.3 ps; the clock check failed on its rule count and insertion"
+t15,zevio_tex_revc,uncommitted,cts,,,,,,,,,,,"t13 with clone_reach 80 um: 38 gate copies, 1,478 hold cells at the tree against 1,375; stopped"
+t16,zevio_tex_revc,uncommitted,cts,,,,,,,,,,,"t13 with clone_reach 120 um: 25 gate copies, 1,009 clock buffers, 1,686 hold cells at the tree; stopped"
+t17,zevio_tex_revc,uncommitted,cts,,,,,,,,,,,"t13 with clone_reach 40 um: 130 gate copies, 1,401 hold cells at the tree; stopped"
+t18,zevio_tex_revc,uncommitted,cts,,,,,,,,,,,"t13 with clone_reach 30 um: 223 gate copies, 1,453 hold cells at the tree; stopped"
