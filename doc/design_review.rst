@@ -359,6 +359,47 @@ Later changes
      - The row covers every timed hold endpoint of both modes, ``rst_n`` in
        shift included, at +11.2 ps.
      - sign-off hold in both modes, and ``make hold-classes`` by mode
+   * - D1
+     - The closing rounds run after routing, and each removes every spacer
+       cell that is not locked before it places its repairs. The kit's
+       decaps are spacers, so the first round would remove them all, and a
+       fill that names the decaps would put them back after routing, where
+       they can break spacing to the wires.
+     - serious
+     - Decaps are placed locked before detailed routing, the fill after
+       each round names only the plain fillers, and the count and area are
+       taken from the final layout.
+     - ``make decap-count REVC=1`` (count, area, places and lock from
+       before detailed routing to the final layout) and the router's check
+       of the final layout in sign-off
+   * - D2
+     - Cells at the foot of a macro pin channel lie 27 um and more from any
+       free site outside the channel, so a grid over the open area alone
+       left channel cells 37 to 47 um from a cluster.
+     - serious
+     - A small cluster stands at the south end of each channel, and grid
+       spots move out of the macros' halos and the narrow channels.
+     - ``make spare-report REVC=1`` on the final layout (worst distance from
+       any standard cell), and its failing case with a cluster removed
+   * - D3
+     - A spare flop on the free clock costs about 1.2 to 2 uW at TT, and
+       1 to 2% of the cell area in clusters of two flops would be 76 to 150
+       flops, up to 0.3 mW, against 0.2 mW of room under the power target.
+     - serious
+     - About 40 spare flops, one for each grid spot or channel, with gates
+       making up the rest of the area; the spare flops' power on a line of
+       its own.
+     - sign-off power of the final layout and ``make spare-power REVC=1``
+   * - D4
+     - A spacing rule put on by the tree builder reaches only the nets that
+       it builds, never the trunk or the delay cells' nets, and the repair
+       after a tree built with a rule is known to stop.
+     - serious
+     - The tree is built with no rule; after its repairs a double-spacing
+       rule goes on every clock net above the leaves, found by a walk of the
+       tree, and the clock check fails any such net without it.
+     - ``make check-clock REVC=1`` (its rule count, seen to fail on a layout
+       without the rule) and sign-off's routing check
 
 Left unchecked by the review: the exit from scan mode while reset is held,
 clock gates against the synchronous reset, the timing of the cycle-14 blend

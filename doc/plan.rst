@@ -1134,3 +1134,193 @@ Input pins take more cells than in 1.0.1 because their budgets are 5 ps
 tighter at ``-min``; the other classes fell with the bank skew, the chains'
 order and the copied clock gates. Release 1.2's figures are counted on its
 own final parasitics.
+
+Revision C: release 1.4
+-----------------------
+
+Revision C (level ``zevio_tex_revc``, release 1.4) is revision B with spare
+cells, decoupling cells and a double-spacing rule on the clock nets above the
+leaves, in the same slot, so that a later fix can be made in metal alone.
+Its RTL, model and testbench are those of release 1.2 as ``make eco-sources``
+builds them, and its constraints are revision B's (``constraints/revb``). Its
+settings and stage scripts (``flow/revc``), build folder
+(``build/flow_revc``), views and hand-off folder are its own, and the stages
+that it shares with revision B are unchanged, so releases 1.0.1 to 1.3
+rebuild from the same commit with the same DEF files. ``make REVC=1 TARGET``
+builds any target of the level.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+A metal fix most often inverts or gates a control term, adds a term to a
+two-level function, compares or selects, or delays a control by a cycle.
+Each cluster therefore holds gate sets of an ``INVx1``, ``NAND2xp5``,
+``NOR2xp33``, ``AOI22xp5``, ``OAI22xp5``, ``XNOR2xp5`` and ``BUFx2``
+(0.539 um2), and flop sets of an ``SDFHx1`` with a select of its own, an
+``AO22x1`` and the ``INVx1`` of its select line (0.539 um2), because the kit
+has no mux cell and a flop that holds its value during a bank conflict needs
+its own hold select. Every set has a ``TIELOx1`` of its own, which ties all
+its inputs and the flop's D low.
+
+The spare flops run on the free clock, and the power room sets their number.
+Revision B measured 67.9 mW against the target of below 68.1 mW, and a spare
+flop costs about 1.2 to 2 uW at TT, so about 40 flops fit in a quarter of
+the room. With one flop for each grid spot or channel, the grid has 12
+columns by 3 rows (a pitch of 22.6 by 22.7 um), and the five macro pin
+channels add five spots: 41 flops. The 25 um rule alone would need only 9
+columns by 2 rows, with a worst distance of about 22 um over the free sites;
+the finer grid keeps a fix's wires shorter and needs no spot of its own for
+the wide channel between the second and third texel banks.
+
+Grid spots that fall inside a macro's halo or in one of the four narrow
+channels (12 um between neighbouring macros) move north past the macro, so no
+grid cluster takes the sites beside a macro's pins; spots that meet there
+merge and take both spots' cells. That leaves 28 grid clusters, eight of them
+merged, and five channel clusters at the south end of each channel between
+neighbouring macros closer than 30 um, since a cell at the foot of a channel
+lies about 27 um from the nearest free site outside it. A grid spot holds
+three gate sets and a flop set (2.2 um2), a channel spot one of each. The
+clusters are placed and fixed in two neighbouring rows at the free sites
+nearest their spots (``flow/revc/spares.tcl``), before global placement.
+
+.. list-table:: Spare cells of revision C (``make spare-report REVC=1``, trial t13)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - Clusters (grid, channel)
+     - 33 (28, 5)
+   * - Cells, of which scan flops
+     - 1,068, 41
+   * - Spare area, share of the standard-cell area
+     - 89.8 um2, 1.19% of 7,556.9 um2
+   * - Worst distance from a standard cell to the nearest cluster centre
+     - 23.8 um (a packet-input flop in the wide channel, from c05)
+   * - The same with the channel cluster c30 removed
+     - 35.9 um (the check fails)
+
+The spare flops are scan flops on ``scan_en`` and on the chains, so a fix
+that uses one moves only its D and Q wires and the flop stays in full scan.
+While the tree is built they are off the clock: as sinks of their own, 41
+flops spread over the core doubled the tree (1,063 buffers against 516
+without them, and 13 levels against 11). After it, each goes onto the
+ungated leaf whose driver stands nearest, so its clock pin counts in the
+skew, the insertion and the chains like any other. Spare cells and nets are
+named ``spare_cNN_KIND`` (``tie``, ``inv``, ``nand2``, ``nor2``, ``aoi22``,
+``oai22``, ``xnor2``, ``buf``, ``flop``, ``sel``, ``seln``), with a set's
+number after the kind, and they are ``dont_touch`` but for the flops, which
+the chains' restitch reconnects.
+
+Decaps
+~~~~~~
+
+The kit's ``DECAPx1`` to ``DECAPx10`` are spacers with first-metal
+obstructions and no electrical model. They are placed locked at the end of
+the global-route stage, after its repairs and before detailed routing, so
+that the router sees their obstructions, and the filler removal of the
+closing rounds, which deletes every spacer that is not locked, leaves them.
+The fill after routing and after each round names only the plain fillers.
+
+Each of 12 by 3 bins over the core may give decaps a share of its free area
+of one half, less three times the area of the cells that revision B's
+repairs on the routed layout placed in it, over the bin's free area before
+routing (``make decap-share`` writes ``flow/revc/decap_share.tcl`` from
+revision B's layouts). Those repairs were 34 cells in all, so every bin's
+share lies between 0.490 and 0.500. Within a bin, gaps beside clock buffers,
+delay cells and clock gates take decaps first, then gaps beside the staging
+file and the filters, then the rest from the narrowest up, so that wide gaps
+stay for the repairs of the routed layout.
+
+Clock rule
+~~~~~~~~~~
+
+The clock nets above the leaves, that is the trunk, its delay cells' nets and
+every net whose loads are all buffers, delay cells or clock gates, are routed
+with twice the layers' spacing (``clock_double_spacing``, the layers' own
+widths). The tree is built with no rule (``-apply_ndr none``), since the
+tree builder's rule would miss the trunk and its delay cells and the repair
+after a tree built with a rule is known to stop; after the tree's repairs,
+``flow/revc/clock_rule.tcl`` walks the tree from ``gpu_clk`` and assigns the
+rule to each such net. The leaf nets keep the default rule. The project's
+clock check walks the tree again and fails a net above the leaves without the
+rule (it failed on trial t14, which had no rule).
+
+The rule's effect was measured on two routed trials that differ only in the
+rule, with the trunk cells of the release:
+
+.. list-table:: The clock rule's effect (``make check-clock``; trials t13 and t14)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - With the rule (t13)
+     - Without (t14)
+   * - Nets above the leaves, with the rule
+     - 217 of 217
+     - 0 of 217
+   * - Their wire, M2 / M3 / M4 / M5 / M6 / M7
+     - 24 / 127 / 779 / 1,384 / 3,903 / 1,723 um
+     - 35 / 141 / 632 / 1,139 / 4,025 / 1,869 um
+   * - Their wire in all
+     - 7,941 um
+     - 7,840 um
+   * - Mean insertion at SS and FF
+     - 332.8 and 199.3 ps
+     - 343.1 and 204.8 ps
+   * - Skew over all registers at SS
+     - 29.9 ps
+     - 34.9 ps
+   * - Worst clock-pin slew at TT
+     - 33.0 ps
+     - 34.3 ps
+
+Double spacing takes about 10 ps out of the insertion at SS and 5.5 ps at
+FF, so with revision B's two ``HB1xp67`` at the head of the trunk the mean
+insertion was 318.0 and 190.0 ps, below the window. The trunk's delay was set
+on routed trials with the rule: an ``HB2xp67`` in place of the first
+``HB1xp67`` gave 331.1 and 197.7 ps, and in place of the second 332.8 and
+199.3 ps, which is nearer the middle of the window at both corners, and the
+release takes it.
+
+Targets
+~~~~~~~
+
+.. list-table:: Targets of revision C against revision B
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Revision B (r14)
+     - Revision C
+   * - Setup at SS, register paths
+     - +59.3 ps
+     - at least +38.0 ps, a loss explained
+   * - Hold at FF, every timed hold endpoint, both modes
+     - +12.0 ps
+     - at least +11.2 ps
+   * - Skew over all registers at SS
+     - 27.0 ps
+     - at most 33.6 ps
+   * - Worst clock-pin slew at TT (project's clock check)
+     - 34.0 ps
+     - at most 40 ps
+   * - Mean insertion over all registers, SS and FF
+     - 331.0 and 200.5 ps
+     - within 5 ps of 1.2's (334.8 and 198.8 ps)
+   * - Hold cells (scan, register, macro input, input port)
+     - 181, 658, 565, 658
+     - at most 200, 700, 600, 700, under 3,833 in all
+   * - Workload power at TT
+     - 67.9 mW
+     - under 68.1 mW with the spare flops
+   * - Spare cells
+     - none
+     - every standard cell within 25 um of a cluster, 1 to 2% of the
+       standard-cell area
+   * - Pair rate, latency
+     - 1.000, 15 cycles
+     - the same
+
+The staging-file report, IR drop, SLVT share, scan chains and every own check
+are held as for revision B, and ``make correlation`` as in run r14.
