@@ -6,10 +6,12 @@ shader core. It abuts the shader core on its north edge and reaches the L2
 through repeaters on its south edge. It comes in two grades of the same RTL
 and slot: ``zevio_tex`` (release 1.0.1) at 1.0 GHz and ``zevio_tex_1100``
 (release 1.1) at 1.1 GHz. Release 1.2 (level ``zevio_tex_eco1``) is release
-1.0.1 with the alpha test added as a functional ECO on its layout; only 1.2
-has the alpha test (section Release 1.2). All three macros are named
-``zevio_tex``, with the same outline, pins and supply pins, so any of them
-drops into the slot. This note gives
+1.0.1 with the alpha test added as a functional ECO on its layout, release
+1.3 (``zevio_tex_revb``) is that function on a layout of its own, and release
+1.4 (``zevio_tex_revc``) is release 1.3 with spare cells for metal-only
+fixes; releases 1.2 to 1.4 have the alpha test (section Release 1.2). All
+five macros are named ``zevio_tex``, with the same outline, pins and supply
+pins, so any of them drops into the slot. This note gives
 what the chip level receives and what it must provide. Figures name the run
 that measured them; runs are listed in ``runs/runs.csv``.
 
@@ -675,3 +677,291 @@ M9 pin shapes:
 The worst node is at the east colour tile macro ``u_color1``, as in 1.0.1,
 and the block draws 97.0 mA on each rail (1.0.1: 96.6 mA), so the share left
 to the chip grid is that of 1.0.1.
+
+Release 1.4
+-----------
+
+Release 1.4 is revision C of ``zevio_tex`` (level ``zevio_tex_revc``):
+revision B with spare cells for metal-only fixes, decaps in the free sites
+and a double-spacing rule on the clock nets above the leaves. A chip that
+swaps 1.3 for 1.4 keeps its floorplan, supply grid, pin routes and clock
+tree:
+
+* the LEF is that of 1.0 to 1.3, byte for byte (``make check-dropin
+  REVC=1``);
+* the function and the cycles at every port are those of 1.2 and 1.3, from
+  the same RTL;
+* the mean clock insertion over all registers is within 5 ps of 1.2's at SS
+  and at FF;
+* the port budgets inside the block are those of 1.3, 5 ps tighter than the
+  interface asks.
+
+``make handoff-revc`` collects its views into ``build/handoff_revc``, named
+``zevio_tex_revc.*``, with the spare map ``zevio_tex_revc_spare_map.csv``.
+These figures differ from 1.3 (trial t13, whose layout the release run
+rebuilds):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 1.3 (t7)
+     - 1.4 (t13)
+   * - mean insertion at the registers, SS and FF
+     - 331.0 ps, 200.5 ps
+     - 332.8 ps, 199.3 ps
+   * - skew over all registers, SS and FF
+     - 27.0 ps, 17.0 ps
+     - 29.9 ps, 17.6 ps
+   * - port registers, farthest from the mean, SS and FF
+     - 12.2 ps, 9.2 ps
+     - 16.4 ps, 10.7 ps
+   * - worst clock-pin slew at TT
+     - 30.9 ps
+     - 30.5 ps
+   * - texel banks' clock against the registers' mean, SS and FF
+     - 57 to 64 ps and 36 to 39 ps early
+     - 71 to 85 ps and 43 to 53 ps early
+   * - hold at FF, both modes, every timed endpoint
+     - +12.0 ps, ``rst_n`` in shift +29.6 ps
+     - +12.0 ps, ``rst_n`` in shift +16.9 ps
+   * - setup at SS
+     - +59.3 ps
+     - +52.5 ps
+   * - ``scan_en`` settling before the clock, SS and FF
+     - 1,372.0 ps, 817.2 ps
+     - 1,334.0 ps, 758.3 ps
+   * - scan chains
+     - even chains: 1,091 flops; odd chains: 1,092
+     - chains 0, 2 and 5: 1,096 flops; the others 1,097
+   * - hold cells
+     - 2,066
+     - 2,422
+   * - workload power at TT
+     - 67.9 mW
+     - 67.8 mW, of which 0.08 mW are the spare flops
+   * - static IR drop, ``VDD`` and ``VSS``
+     - 1.11%, 1.29%
+     - 1.11%, 1.29%
+
+The insertion and skew figures are the project's clock check (``make
+check-clock REVC=1``); the rest are sign-off's (the clock check reads 33.0 ps
+of clock-pin slew at TT). The chains hold the 41 spare flops too, and the
+parity of the inverters on each chain changed: chains 0, 2 and 5 pass a bit
+on as it went in, and chains 1, 3, 4, 6 and 7 pass it on complemented
+(``make scan-sim REVC=1`` prints each). The tester must allow 1.4 ns of
+``scan_en`` settling, as for 1.3.
+
+Spare cells
+~~~~~~~~~~~
+
+Thirty-three clusters of spare cells stand on a grid over the standard-cell
+area and at the south end of each macro pin channel, and every standard cell
+lies within 25 um of one (23.8 um at most). The 28 grid clusters hold three
+(eight of them six) gate sets and one (two) flop set, the five channel
+clusters one of each. A gate set is an ``INVx1``, ``NAND2xp5``, ``NOR2xp33``,
+``AOI22xp5``, ``OAI22xp5``, ``XNOR2xp5`` and ``BUFx2``; a flop set is an
+``SDFHx1`` with its own select, an ``AO22x1`` and an ``INVx1``; every set has
+its own ``TIELOx1``. In all there are 1,068 spare cells, 41 of them flops,
+89.8 um2 or 1.19% of the standard-cell area.
+
+Every spare input and each spare flop's D is tied low by its set's tie cell,
+and every spare output is open. Each spare flop is clocked from the ungated
+leaf of the tree nearest it, its scan enable is on ``scan_en`` and it sits on
+a scan chain, its QN driving the next scan input, so a fix that uses one moves
+its D and QN wires only and the flop stays in full scan. Instances are named
+``spare_cNN_KIND`` with the set's number after the kind (``tie``, ``inv``,
+``nand2``, ``nor2``, ``aoi22``, ``oai22``, ``xnor2``, ``buf``, ``flop``,
+``sel``, ``seln``), and each tie's net ``spare_cNN_tieK_lo``. The spare map
+gives each cluster's centre, counts and instance names:
+
+.. list-table:: Spare clusters (centre in um; flops in brackets)
+   :header-rows: 1
+   :widths: 14 12 14 14 46
+
+   * - Cluster
+     - Kind
+     - x
+     - y
+     - Cells
+   * - c00
+     - grid
+     - 13.5
+     - 38.1
+     - 56 (2)
+   * - c01
+     - grid
+     - 36.1
+     - 13.5
+     - 28 (1)
+   * - c02
+     - grid
+     - 60.5
+     - 13.5
+     - 28 (1)
+   * - c03
+     - grid
+     - 81.4
+     - 46.4
+     - 56 (2)
+   * - c04
+     - grid
+     - 106.4
+     - 46.4
+     - 56 (2)
+   * - c05
+     - grid
+     - 122.6
+     - 46.4
+     - 56 (2)
+   * - c06
+     - grid
+     - 147.5
+     - 46.4
+     - 56 (2)
+   * - c07
+     - grid
+     - 172.0
+     - 46.4
+     - 56 (2)
+   * - c08
+     - grid
+     - 194.7
+     - 46.4
+     - 56 (2)
+   * - c09
+     - grid
+     - 217.3
+     - 13.5
+     - 28 (1)
+   * - c10
+     - grid
+     - 240.0
+     - 13.5
+     - 28 (1)
+   * - c11
+     - grid
+     - 262.6
+     - 38.1
+     - 56 (2)
+   * - c12
+     - grid
+     - 36.1
+     - 36.2
+     - 28 (1)
+   * - c13
+     - grid
+     - 58.8
+     - 37.8
+     - 28 (1)
+   * - c14
+     - grid
+     - 217.3
+     - 36.2
+     - 28 (1)
+   * - c15
+     - grid
+     - 240.0
+     - 36.2
+     - 28 (1)
+   * - c16
+     - grid
+     - 13.5
+     - 58.9
+     - 28 (1)
+   * - c17
+     - grid
+     - 36.1
+     - 58.9
+     - 28 (1)
+   * - c18
+     - grid
+     - 58.8
+     - 58.9
+     - 28 (1)
+   * - c19
+     - grid
+     - 81.4
+     - 58.9
+     - 28 (1)
+   * - c20
+     - grid
+     - 104.2
+     - 58.9
+     - 28 (1)
+   * - c21
+     - grid
+     - 124.7
+     - 58.9
+     - 28 (1)
+   * - c22
+     - grid
+     - 149.4
+     - 58.9
+     - 28 (1)
+   * - c23
+     - grid
+     - 172.0
+     - 58.9
+     - 28 (1)
+   * - c24
+     - grid
+     - 194.7
+     - 58.9
+     - 28 (1)
+   * - c25
+     - grid
+     - 217.3
+     - 58.9
+     - 28 (1)
+   * - c26
+     - grid
+     - 240.0
+     - 58.9
+     - 28 (1)
+   * - c27
+     - grid
+     - 262.6
+     - 58.9
+     - 28 (1)
+   * - c28
+     - channel
+     - 16.7
+     - 2.4
+     - 12 (1)
+   * - c29
+     - channel
+     - 103.1
+     - 2.4
+     - 12 (1)
+   * - c30
+     - channel
+     - 138.1
+     - 2.4
+     - 12 (1)
+   * - c31
+     - channel
+     - 173.1
+     - 2.4
+     - 12 (1)
+   * - c32
+     - channel
+     - 259.1
+     - 2.4
+     - 12 (1)
+
+Decaps and the clock rule
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout holds 16,686 of the kit's decap cells (``DECAPx1`` to
+``DECAPx10``), 2,449.6 um2, placed and locked before detailed routing; the
+final layout has the same cells in the same places. The kit gives them no
+electrical model, so neither sign-off's power and IR analysis nor any
+analysis of the project counts them, and supply droop is not analyzed.
+
+The 217 clock nets above the leaves (the trunk, its delay cells' nets and
+every net that drives only buffers, delay cells or clock gates) are routed
+with twice the layers' spacing, rule ``clock_double_spacing`` in the DEF, on
+7,941 um of wire (M6 3,903 um, M7 1,723 um, M5 1,384 um, M4 779 um, M3 and M2
+151 um). The 489 leaf nets keep the default rule.

@@ -462,6 +462,49 @@ the proof through the placed netlist on a copy of the final netlist whose
 first copied clock gate takes its enable from the wrong net (no answer,
 exit 2).
 
+Release 1.4: revision C
+-----------------------
+
+Revision C (``zevio_tex_revc``) has the RTL, model, testbench and constraints
+of revision B, and the sign-off command runs the same bench, coverage,
+mutants and gatesim on it. It has every project check of revision B (``make
+project-checks REVC=1``), with the same clock, slew and hold-cell targets,
+and three of its own:
+
+* ``make spare-report REVC=1`` reads the final DEF and checks each spare
+  cluster's content (every gate kind, a buffer of drive 2 or more, a select
+  and an inverter of its own for each flop), that every spare input and each
+  spare flop's D is on a tie net of its own cluster, that every spare output
+  is open but a flop's, which reaches the next scan input, that each spare
+  flop's clock is on the tree and its scan enable on the ``scan_en`` tree,
+  the worst distance from a standard cell's centre to the nearest cluster
+  centre (at most 25 um) and the spare area's share of the standard-cell
+  area (1 to 2%). It writes the spare map of the hand-off. CI runs it on the
+  placed layout.
+* ``make decap-count REVC=1`` holds the decaps of the final layout to those
+  placed before detailed routing: the same instances, places and masters, and
+  every one locked.
+* ``make check-clock REVC=1`` also walks the tree from ``gpu_clk`` and fails
+  a clock net above the leaves without ``clock_double_spacing`` (the DEF's
+  own rule names).
+
+``make spare-power REVC=1`` reports the spare cells' power from a sign-off
+run's instance table: the spare flops' internal power, the switching of their
+clock pins from Liberty's capacitance, and an estimate of the leaf wire that
+each adds (its distance to the nearest other sink of its leaf, at the
+platform's clock wire capacitance). It is a report, and fails only when the
+table cannot be read or has no spare flop.
+
+Each new check was seen to fail: the spare report on the final layout with
+cluster c30 taken as removed (``--drop 30``: an empty cluster, and a tile
+interface cell 35.9 um from the nearest cluster), and on a copy of the placed
+DEF with a gate input moved to another cluster's tie, a gate output tied and
+a spare cell renamed; the clock rule count on trial t14, which has no rule
+(217 nets without it), and on revision B's final layout; the decap count on a
+copy of the final DEF without one decap, and on one with a decap moved and
+another unlocked; the spare power report on a copy of the instance table
+without the spare cells.
+
 Known weaknesses
 ----------------
 
@@ -475,6 +518,14 @@ Known weaknesses
   4.4 ns of slack.
 * Trials t2 to t6 of revision B had no sign-off run; their figures are the
   flow's on sign-off's extraction and the project's checks.
+* Revision C misses revision B's hold-cell class targets for registers
+  (1,123 against 700) and scan inputs (204 against 200), and ``make
+  hold-cells REVC=1`` fails on them (pending row ``zevio_tex_revc-hold-cells``).
+* Revision C's spare flops' leaf wire power is an estimate from routed
+  distance, not from extraction; the decaps have no electrical model, and
+  supply droop is not analyzed.
+* Revision C's spare cells are checked for place, content and connection, not
+  for use: no metal-only fix has yet been made with them.
 
 * Macro activity is exact only where the specification makes it so. Texel
   reads are held to a range where a pair shares words with a pair that was not
