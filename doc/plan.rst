@@ -1164,13 +1164,12 @@ its inputs and the flop's D low.
 
 The spare flops run on the free clock, and the power room sets their number.
 Revision B measured 67.9 mW against the target of below 68.1 mW, and a spare
-flop costs about 1.2 to 2 uW at TT, so about 40 flops fit in a quarter of
+flop costs about 1.2 to 2 uW at TT, so about 40 flops take under half of
 the room. With one flop for each grid spot or channel, the grid has 12
 columns by 3 rows (a pitch of 22.6 by 22.7 um), and the five macro pin
 channels add five spots: 41 flops. The 25 um rule alone would need only 9
-columns by 2 rows, with a worst distance of about 22 um over the free sites;
-the finer grid keeps a fix's wires shorter and needs no spot of its own for
-the wide channel between the second and third texel banks.
+columns by 2 rows, with a worst distance of about 23 um over the free sites
+in a model of the floorplan; the finer grid keeps a fix's wires shorter.
 
 Grid spots that fall inside a macro's halo or in one of the four narrow
 channels (12 um between neighbouring macros) move north past the macro, so no
@@ -1212,6 +1211,14 @@ named ``spare_cNN_KIND`` (``tie``, ``inv``, ``nand2``, ``nor2``, ``aoi22``,
 number after the kind, and they are ``dont_touch`` but for the flops, which
 the chains' restitch reconnects.
 
+No sign-off check lists the spare cells: the structure check takes open cell
+outputs and inputs tied by tie cells without an entry, and the equivalence
+and RTL checks compare with ``scan_en`` held at 0, where a spare flop drives
+nothing that is compared (trial t13). The project's equivalence step proves
+the placed netlist with free registers, which leaves the spare flops
+unpaired, and the final netlist against the placed one register by
+register, where both have them.
+
 Decaps
 ~~~~~~
 
@@ -1231,6 +1238,11 @@ share lies between 0.490 and 0.500. Within a bin, gaps beside clock buffers,
 delay cells and clock gates take decaps first, then gaps beside the staging
 file and the filters, then the rest from the narrowest up, so that wide gaps
 stay for the repairs of the routed layout.
+
+In trial t13 the decaps are 16,686 cells and 2,449.6 um2, in 443 gaps beside
+clock cells, 5,496 beside the staging file and the filters and 7,516 others,
+and they take 39 to 50% of each bin's free sites (``make decap-count
+REVC=1``).
 
 Clock rule
 ~~~~~~~~~~
