@@ -91,7 +91,8 @@ def names(cells):
 
 def seed_of(folder):
     match = re.fullmatch(r"drc_(?:\w+_)?seed_(\d+)", folder.name)
-    return int(match.group(1)) if match else 0
+    # a folder whose name carries no seed is not taken for seed 0's
+    return int(match.group(1)) if match else None
 
 
 def read_run(folder, grid):
@@ -183,7 +184,8 @@ def main():
         added = cells - covered
         covered |= cells
 
-        print(f"{folder}  seed {run['seed']}")
+        seed = run["seed"] if run["seed"] is not None else "not in the folder's name"
+        print(f"{folder}  seed {seed}")
         print(f"  checked {len(cells)}: {names(cells)}")
         print(f"  drc {run['status']}, {run['count']} violations")
         for item in run["violations"]:
