@@ -149,6 +149,33 @@ The targets stay missed in the release; ``signoff/pending`` has the row
 ``zevio_tex_revc-hold-cells``. Hold is met everywhere: +12.0 ps at FF in both
 modes at sign-off, ``rst_n`` in shift +16.9 ps.
 
+Correlation (t13)
+-----------------
+
+``make correlation REVC=1`` on t13, against its whole sign-off run, reads
+(flow minus sign-off, ps; a positive figure is the flow reading more slack):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Compared
+     - Flow
+   * - Clock arrival at the 1,270 sinks below clock nets over 60 um
+     - 0.00
+   * - Worst 100 hold at FF, both modes
+     - -0.03 to +0.06
+   * - Hold at FF below clock nets over 60 um, both modes
+     - -10.4 to +0.8
+   * - Worst 100 setup at SS, func / shift
+     - -7.6 to +1.0 / +1.0 to +1.2
+   * - Setup at SS below clock nets over 60 um, both modes
+     - -13.8 to +1.2
+
+As for revision B's trial t7, the flow reads no slack more than 1.2 ps better
+than sign-off; the larger differences are the flow's timer being more
+pessimistic.
+
 Not checked
 -----------
 
