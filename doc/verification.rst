@@ -526,6 +526,10 @@ Known weaknesses
   supply droop is not analyzed.
 * Revision C's spare cells are checked for place, content and connection, not
   for use: no metal-only fix has yet been made with them.
+* Sign-off's routing check holds revision C's nets with the clock rule to the
+  LEF's spacing, not to the rule's; ``make check-clock REVC=1`` counts the
+  rule on each net in the DEF, and no check measures the spacing that the
+  router kept on them.
 
 * Macro activity is exact only where the specification makes it so. Texel
   reads are held to a range where a pair shares words with a pair that was not

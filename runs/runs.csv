@@ -49,3 +49,8 @@ t15,zevio_tex_revc,uncommitted,cts,,,,,,,,,,,"t13 with clone_reach 80 um: 38 gat
 t16,zevio_tex_revc,uncommitted,cts,,,,,,,,,,,"t13 with clone_reach 120 um: 25 gate copies, 1,009 clock buffers, 1,686 hold cells at the tree; stopped"
 t17,zevio_tex_revc,uncommitted,cts,,,,,,,,,,,"t13 with clone_reach 40 um: 130 gate copies, 1,401 hold cells at the tree; stopped"
 t18,zevio_tex_revc,uncommitted,cts,,,,,,,,,,,"t13 with clone_reach 30 um: 223 gate copies, 1,453 hold cells at the tree; stopped"
+r15,zevio_tex,e33fed2,signoff,18.3,0,5.0,0,0,48878,11520,53.6,1474.8,0.0,"release 1.4 run, 1.0.1 rebuilt: DEF byte for byte that of r14's commit; SIGNOFF PASS in make signoff and in signoff run --release; manifest in runs/r15_manifest.txt"
+r15,zevio_tex_1100,e33fed2,signoff,26.3,0,11.3,0,0,49253,11487,96.6,1440.9,0.0,"release 1.4 run, 1.1 rebuilt: DEF byte for byte that of r14's commit; SIGNOFF PASS in make signoff and in signoff run --release; manifest in runs/r15_manifest_1100.txt"
+r15,zevio_tex_eco1,e33fed2,signoff,8.6,0,5.4,0,0,50107,11676,46.2,1474.8,0.0,"release 1.4 run, 1.2 rebuilt: DEF byte for byte that of r14's commit and its frozen table matched; SIGNOFF PASS in make signoff and in signoff run --release; manifest in runs/r15_manifest_eco1.txt"
+r15,zevio_tex_revb,e33fed2,signoff,59.3,0,12.0,0,0,46949,11445,116.6,1472.4,0.0,"release 1.4 run, 1.3 rebuilt: DEF byte for byte that of r14; SIGNOFF PASS in make signoff and in signoff run --release; manifest in runs/r15_manifest_revb.txt"
+r15,zevio_tex_revc,e33fed2,signoff,52.5,0,12.0,0,0,48727,11577,105.1,1466.4,0.0,"release 1.4, revision C: DEF byte for byte that of t13; SIGNOFF PASS in make signoff (29 passed) and in signoff run --release; every own check passed but hold-cells (registers 1,123 of 700, scan inputs 204 of 200; listed in signoff/pending); skew 29.9 ps, slew 33.0 ps, insertion 332.8/199.3 ps, 2,422 hold cells, 67.84 mW; manifest in runs/r15_manifest_revc.txt"

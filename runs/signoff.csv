@@ -63,3 +63,19 @@ zevio_tex_revb,setup_slack_ns,0.059251
 zevio_tex_revb,synth_cells,37722
 zevio_tex_revb,timed_endpoints,46058
 zevio_tex_revb,wire_length_um,487971
+zevio_tex_revc,bench_alternate_pair_rate,1
+zevio_tex_revc,bench_cycles,5166
+zevio_tex_revc,bench_pair_rate,1
+zevio_tex_revc,cell_area_um2,7556.87
+zevio_tex_revc,core_area_um2,18492
+zevio_tex_revc,die_area_um2,19978.7
+zevio_tex_revc,excepted_endpoints,4
+zevio_tex_revc,exceptions,5
+zevio_tex_revc,hold_slack_ns,0.012023
+zevio_tex_revc,max_delays_ns,0.5
+zevio_tex_revc,period_ns,1
+zevio_tex_revc,power_mw,67.8415
+zevio_tex_revc,setup_slack_ns,0.052549
+zevio_tex_revc,synth_cells,37722
+zevio_tex_revc,timed_endpoints,46217
+zevio_tex_revc,wire_length_um,500721
