@@ -44,6 +44,19 @@ REVB ?=
 # settings, the spares' stage and global routes (flow/revc), and folders of
 # its own; what rebuilds revision B is unchanged.
 REVC ?=
+
+# REVC1=1 builds zevio_tex_revc1, release 1.5 (revision C1): a fill of count 0
+# is malformed, made in metal alone on revision C's routed layout (build/flow_revc)
+# by a scripted stage that joins spare cells. Its sources are those of
+# revision C with the patches of eco/revc1 applied after those of eco/, in a
+# folder of their own; it takes revision C's constraints and settings.
+REVC1 ?=
+REVC1_SOURCES := build/revc1/src
+REVC1_PATCHES := eco/revc1/rtl.patch eco/revc1/model.patch eco/revc1/tb.patch
+REVC1_START := build/flow_revc
+ifeq ($(REVC1),1)
+REVC := 1
+endif
 ifeq ($(REVC),1)
 REVB := 1
 endif
@@ -55,6 +68,14 @@ endif
 ifeq ($(REVC),1)
 SUFFIX := _revc
 LEVEL_SETTINGS := flow/revc/settings.tcl
+endif
+SOURCES := $(ECO_SOURCES)
+SOURCE_PATCHES := $(ECO_PATCHES)
+ifeq ($(REVC1),1)
+SUFFIX := _revc1
+SOURCES := $(REVC1_SOURCES)
+SOURCE_PATCHES := $(ECO_PATCHES) $(REVC1_PATCHES)
+RTL := $(patsubst rtl/%,$(REVC1_SOURCES)/rtl/%,$(RTL_RELEASED))
 endif
 LEVEL := $(TOP)$(SUFFIX)
 
@@ -184,26 +205,27 @@ $(BUILD)/7_eco.sum: $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/setup.tcl $(
 	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
 
 # the ECO's sources: the released RTL, model and testbench copied under
-# build/ and patched; a patch that needs fuzz or an offset to apply, or does
-# not apply, stops the build
-eco-sources: $(ECO_SOURCES)/applied
+# build/ and patched, those of revision C1 with its own patches after the
+# ECO's; a patch that needs fuzz or an offset to apply, or does not apply,
+# stops the build
+eco-sources: $(SOURCES)/applied
 
-$(ECO_SOURCES)/applied.sum: $(ECO_PATCHES) $(RTL_RELEASED) $(wildcard model/* tb/*) FORCE
+$(SOURCES)/applied.sum: $(SOURCE_PATCHES) $(RTL_RELEASED) $(wildcard model/* tb/*) FORCE
 	$(call checksum,$^)
 
-$(ECO_SOURCES)/applied: $(ECO_SOURCES)/applied.sum
-	@rm -rf $(ECO_SOURCES)/rtl $(ECO_SOURCES)/model $(ECO_SOURCES)/tb
-	@cp -r rtl model tb $(ECO_SOURCES)/
-	@for patch in $(ECO_PATCHES); do \
+$(SOURCES)/applied: $(SOURCES)/applied.sum
+	@rm -rf $(SOURCES)/rtl $(SOURCES)/model $(SOURCES)/tb
+	@cp -r rtl model tb $(SOURCES)/
+	@for patch in $(SOURCE_PATCHES); do \
 		echo "applying $$patch"; \
-		patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch -d $(ECO_SOURCES) < $$patch > $(ECO_SOURCES)/patch.log 2>&1 \
-			|| { cat $(ECO_SOURCES)/patch.log; echo "$$patch does not apply"; exit 1; }; \
-		! grep -h "offset\|fuzz" $(ECO_SOURCES)/patch.log || { echo "$$patch does not apply cleanly"; exit 1; }; \
+		patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch -d $(SOURCES) < $$patch > $(SOURCES)/patch.log 2>&1 \
+			|| { cat $(SOURCES)/patch.log; echo "$$patch does not apply"; exit 1; }; \
+		! grep -h "offset\|fuzz" $(SOURCES)/patch.log || { echo "$$patch does not apply cleanly"; exit 1; }; \
 	done
 	@touch $@
 
 ifneq ($(ECO)$(REVB),)
-$(RTL): $(ECO_SOURCES)/applied ;
+$(RTL): $(SOURCES)/applied ;
 endif
 
 # a routed layout merged with the kit's cells in KLayout

@@ -148,12 +148,20 @@ Every packet is one 128-bit word. Bits 127:124 give its type.
 
 Bits that the tables below do not name are ignored.
 
-Releases differ in one point only. Release 1.2 of ``zevio_tex`` has the alpha
+Releases differ in two points. Release 1.2 of ``zevio_tex`` has the alpha
 test: type 7 is the alpha state packet and step 3 of the pixel operations
 applies. In releases 1.0.1 (``zevio_tex``) and 1.1 (``zevio_tex_1100``) type 7
 is malformed and there is no alpha test. A stream without a malformed packet
 therefore gives the same tiles, status words, macro accesses and cycles on
-all three, because the alpha state resets to ``always``.
+all three, because the alpha state resets to ``always``. Releases 1.3
+(``zevio_tex_revb``) and 1.4 (``zevio_tex_revc``) have the function of
+release 1.2.
+
+Release 1.5 (``zevio_tex_revc1``) has the function of release 1.2 except for
+a fill command with ``count`` 0, which is malformed there (Fill command). Every
+earlier release takes a count of 0 as 1,024 words. A stream without a fill
+command of count 0 therefore gives the same tiles, status words, macro
+accesses and cycles on releases 1.2 to 1.5.
 
 Fragment pair (type 1)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -334,7 +342,8 @@ Fill command (type 9)
      - returned in the status word
    * - 19:10
      - ``count``
-     - number of fill words, 1 to 1023, and 0 for 1024
+     - number of fill words, 1 to 1023; 0 stands for 1024 before release
+       1.5 and is malformed in release 1.5
    * - 9:0
      - ``start``
      - texel buffer word address of the first fill word
@@ -490,6 +499,13 @@ exactly ``count`` words on the fill port and writes word ``k`` (from 0) at
 texel buffer word address ``(start + k) mod 1024``. Its status word follows
 the last word. A pair accepted after the fill reads the new words.
 
+In release 1.5 a fill command with ``count`` 0 is a malformed packet. It
+gives an error status word (code 15, type 9, its tag, words moved 0) and holds
+the packet stream as any malformed packet does. It takes no word on the fill
+port, so ``fill_ready`` stays low, and it writes nothing into the texel
+buffer, so a pair accepted after it reads the old texels. Filling the whole
+texel buffer takes two fill commands there.
+
 Status stream
 -------------
 
@@ -509,8 +525,8 @@ status word, in packet order.
    * - 23:16
      - bits 123:116 of the packet (the tag)
    * - 15:0
-     - words moved: the fill count (1 to 1024), 512 for a load or flush, 0
-       otherwise
+     - words moved: the fill count (1 to 1024 before release 1.5, 1 to 1023
+       in release 1.5), 512 for a load or flush, 0 otherwise
 
 Where requests meet
 -------------------
