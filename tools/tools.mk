@@ -82,6 +82,38 @@ ifeq ($(ECO),1)
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(BUILD)/6_final.sum
 	$(call run_logged,$(PNR_ENV) FLOW_INPUT=$(ECO_START)/6_final.odb FLOW_ECO_EDITS=$(BUILD)/eco_edits.tcl FLOW_ECO_HOOKS=tools/eco_hooks.tcl $(PNR_ROUTE) flow/functional_eco.tcl,$(LOGS)/6_final.log)
 	@grep -h "^eco:\|^worst slack\|^tns\|^Design area" $(LOGS)/6_final.log
+else ifeq ($(REVC1),1)
+$(BUILD)/eco_edits.tcl $(BUILD)/eco_edits.json $(BUILD)/eco_edits.rpt $(BUILD)/3_place_edited.v &: $(BUILD)/eco_edits.sum
+	@mkdir -p $(LOGS)
+	python3 -B scripts/metal_eco.py --placed $(REVC1_START)/3_place.v --final $(REVC1_START)/6_final.v --new $(BUILD)/1_synth.v \
+		--def $(REVC1_START)/6_final.def --liberty $(CELL_LIBERTY) --avoid $(REVC1_AVOID) --tcl $(BUILD)/eco_edits.tcl \
+		--json $(BUILD)/eco_edits.json --report $(BUILD)/eco_edits.rpt --placed-out $(BUILD)/3_place_edited.v > $(LOGS)/eco_edits.log 2>&1 \
+		|| { tail -20 $(LOGS)/eco_edits.log; exit 1; }
+	@cat $(BUILD)/eco_edits.rpt
+
+$(BUILD)/7_1_edit.odb $(BUILD)/7_1_edit.def $(BUILD)/eco_nets.txt &: $(BUILD)/7_1_edit.sum
+	$(call run_logged,$(PNR_ENV) FLOW_INPUT=$(REVC1_START)/6_final.odb FLOW_ECO_EDITS=$(BUILD)/eco_edits.tcl $(PNR) flow/revc1/edit.tcl,$(LOGS)/7_1_edit.log)
+	@grep -h "^eco:" $(LOGS)/7_1_edit.log
+
+$(BUILD)/7_2_hold.def: $(BUILD)/7_2_hold.sum
+	python3 -B scripts/eco_route_def.py hold --def $(BUILD)/7_1_edit.def --touched $(BUILD)/eco_nets.txt --platform $(PLATFORM_DIR) \
+		--rule $(CLOCK_RULE) --out $@
+
+# the routing session must leave no violation on the edit's nets
+$(BUILD)/7_3_route.def: $(BUILD)/7_3_route.sum
+	@mkdir -p $(BUILD)/reports
+	$(call run_logged,FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_DEF=$(BUILD)/7_2_hold.def FLOW_OUTPUT=$@.new FLOW_DRC=$(BUILD)/reports/7_3_route_drc.rpt \
+		$(PNR_ROUTE) flow/revc1/route.tcl,$(LOGS)/7_3_route.log)
+	python3 -B scripts/eco_route_def.py violations --report $(BUILD)/reports/7_3_route_drc.rpt --touched $(BUILD)/eco_nets.txt
+	@mv $@.new $@
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(BUILD)/6_final.sum
+	python3 -B scripts/eco_route_def.py splice --edited $(BUILD)/7_1_edit.def --routed $(BUILD)/7_3_route.def --touched $(BUILD)/eco_nets.txt \
+		--out $(BUILD)/6_final.def
+	$(call run_logged,FLOW_DEF=$(BUILD)/6_final.def FLOW_SPEF=$(BUILD)/6_final.spef $(EXTRACT),$(LOGS)/6_final_extract.log)
+	$(call run_logged,FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_DEF=$(BUILD)/6_final.def FLOW_OUTPUT=$(BUILD)/6_final_def.odb $(PNR) flow/revc1/load_def.tcl,$(LOGS)/6_final_load.log)
+	$(call run_logged,$(PNR_ENV) FLOW_INPUT=$(BUILD)/6_final_def.odb FLOW_PARASITICS=$(BUILD)/6_final.spef $(PNR_ROUTE) flow/revc1/final.tcl,$(LOGS)/6_final.log)
+	@grep -h "^eco:\|^worst slack\|^tns\|^Design area" $(LOGS)/6_final.log
 else ifeq ($(REVB),1)
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(BUILD)/6_final.sum
 	$(call run_logged,$(PNR_ENV) FLOW_INPUT=$(BUILD)/5_3_close.odb FLOW_PARASITICS=$(BUILD)/5_3_close.spef $(PNR) $(FINAL_TCL),$(LOGS)/6_final.log)
@@ -189,7 +221,7 @@ SS_LIBS = $(foreach vt,LVT SLVT,$(foreach group,SEQ_$(vt)_SS_nldm_220123.lib INV
 
 # the placed netlist by default; EQUIV_STAGE=6_final takes the final one, and
 # EQUIV_RTL another RTL as the reference (EQUIV_NAME names its folder)
-EQUIV_STAGE ?= $(if $(ECO),6_final,3_place)
+EQUIV_STAGE ?= $(if $(ECO),6_final,$(if $(REVC1),3_place_edited,3_place))
 EQUIV_RTL ?= $(RTL)
 EQUIV_NAME ?= $(EQUIV_STAGE)
 EQUIV_DIR = $(realpath $(BUILD))/equiv_$(EQUIV_NAME)
@@ -245,7 +277,8 @@ equiv-netlists: $(EQUIV_GOLDEN) $(EQUIV_CANDIDATE)
 
 # accept-to-tile-write latency, white-box, in the four-state simulator
 SIM := poppy sim
+LATENCY := build/latency$(SUFFIX)
 latency:
-	@mkdir -p build/latency
-	$(SIM) $(RTL) tb/tex_activity_pkg.sv macros/*.v scripts/latency_tb.sv --top latency_tb > build/latency/latency.log 2>&1 || { tail -20 build/latency/latency.log; exit 1; }
-	@grep -h "^FIGURE\|^LATENCY" build/latency/latency.log
+	@mkdir -p $(LATENCY)
+	$(SIM) $(RTL) tb/tex_activity_pkg.sv macros/*.v scripts/latency_tb.sv --top latency_tb > $(LATENCY)/latency.log 2>&1 || { tail -20 $(LATENCY)/latency.log; exit 1; }
+	@grep -h "^FIGURE\|^LATENCY" $(LATENCY)/latency.log
