@@ -79,12 +79,13 @@ RTL := $(patsubst rtl/%,$(REVC1_SOURCES)/rtl/%,$(RTL_RELEASED))
 endif
 LEVEL := $(TOP)$(SUFFIX)
 
-# the layouts that the checks read before routing: the ECO level has only its
-# final layout, and its floorplan is that of zevio_tex
-PLACED_ODB = $(if $(ECO),$(BUILD)/6_final.odb,$(BUILD)/3_place.odb)
-GLOBAL_ODB = $(if $(ECO),$(BUILD)/6_final.odb,$(BUILD)/3_1_global.odb)
-FLOORPLAN_ODB = $(if $(ECO),$(ECO_START)/2_1_floorplan.odb,$(BUILD)/2_1_floorplan.odb)
-CTS_ODB = $(if $(ECO),$(BUILD)/6_final.odb,$(BUILD)/4_cts.odb)
+# the layouts that the checks read before routing: the ECO levels have only
+# their final layouts, and their floorplans are those of their starts
+FINAL_ONLY := $(ECO)$(REVC1)
+PLACED_ODB = $(if $(FINAL_ONLY),$(BUILD)/6_final.odb,$(BUILD)/3_place.odb)
+GLOBAL_ODB = $(if $(FINAL_ONLY),$(BUILD)/6_final.odb,$(BUILD)/3_1_global.odb)
+FLOORPLAN_ODB = $(if $(ECO),$(ECO_START)/2_1_floorplan.odb,$(if $(REVC1),$(REVC1_START)/2_1_floorplan.odb,$(BUILD)/2_1_floorplan.odb))
+CTS_ODB = $(if $(FINAL_ONLY),$(BUILD)/6_final.odb,$(BUILD)/4_cts.odb)
 
 # the RTL of release 1.0, read by the makes that equiv-frozen calls
 FROZEN_DIR := build/frozen
@@ -95,8 +96,10 @@ endif
 # revision B also holds the mean insertion over all registers within 5 ps of
 # release 1.2's at SS and FF, the skew at SS to release 1.0.1's and the clock
 # slew at TT to 40 ps (the plan, Revision B)
-CLOCK_TARGETS := $(if $(REVB),insertion_ss 334.8 insertion_ff 198.8 window 5 skew_ss 33.6)
-CLOCK_SLEW_LIMIT := $(if $(REVB),40,60)
+# revision C1 keeps revision C's clock wiring, so its insertion, skew and slew
+# stay within 1 ps of revision C's (29.9; 332.8, 199.3; 33.0 ps)
+CLOCK_TARGETS := $(if $(REVC1),insertion_ss 332.8 insertion_ff 199.3 window 1 skew_ss 30.9,$(if $(REVB),insertion_ss 334.8 insertion_ff 198.8 window 5 skew_ss 33.6))
+CLOCK_SLEW_LIMIT := $(if $(REVC1),34.0,$(if $(REVB),40,60))
 
 # revision C's rule on every clock net above the leaves, which the clock
 # check requires (flow/revc/settings.tcl names it)
@@ -120,7 +123,7 @@ SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 .PHONY: all synth floorplan place cts route hold-cells check-scan-enable flow-ci equiv early check-floorplan staging-report staging-report-final check-clock latency ci function \
 	gds lef lib netlist spef sdc picture placement-picture spare-picture pin-table handoff views equiv-final eco signoff signoff-run project-checks check-views view-top \
 	ir-breakdown ir-map equiv-frozen equiv-netlists register-names pin-file vt-census check-dropin signoff-level place-1100 signoff-1100 handoff-1100 grade-preview \
-	eco-sources signoff-eco1 handoff-eco1 hold-classes setup-groups place-revb signoff-revb handoff-revb place-revc signoff-revc handoff-revc clean FORCE
+	eco-sources signoff-eco1 handoff-eco1 hold-classes setup-groups place-revb signoff-revb handoff-revb place-revc signoff-revc handoff-revc signoff-revc1 handoff-revc1 clean FORCE
 all: place check-floorplan staging-report
 
 synth: $(BUILD)/1_synth.v
@@ -135,11 +138,13 @@ eco: $(BUILD)/7_eco.gds
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # a stage is redone when the content of its inputs changes: each has a sum
-# file that is rewritten only when the sums of its inputs differ
+# file that is rewritten only when the sums of its inputs differ. The new sum
+# goes to a file of this shell's own, because levels that run side by side
+# read the sums of a shared start.
 define checksum
 	@mkdir -p $(@D)
-	@{ echo "$(strip $2)"; sha256sum $(filter-out FORCE,$1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { echo "$(strip $2)"; sha256sum $(filter-out FORCE,$1); } > $$new && \
+		if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 $(BUILD)/1_synth.sum: $(RTL) tools/synth.tcl $(SDC_FUNC) FORCE
@@ -184,6 +189,36 @@ $(BUILD)/eco_edits.tcl: $(ECO_START)/6_final.v $(BUILD)/1_synth.v scripts/eco_pa
 
 $(BUILD)/6_final.sum: $(ECO_START)/6_final.odb $(BUILD)/eco_edits.tcl flow/setup.tcl $(LAYOUT_HOOKS) tools/eco_hooks.tcl flow/functional_eco.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
 	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
+else ifeq ($(REVC1),1)
+# revision C1's layout is revision C's routed layout with the edit list that
+# scripts/metal_eco.py derives from revision C's netlists: the spares joined
+# and the decode's loads moved (7_1_edit), the edit's nets routed in a
+# session of their own with every other net held as special wiring
+# (7_2_hold, 7_3_route), and their wires spliced into the edited DEF, so that
+# every other wire stays as revision C has it
+$(REVC1_START)/3_place.v $(REVC1_START)/6_final.odb $(REVC1_START)/6_final.v $(REVC1_START)/6_final.def $(REVC1_START)/5_1_grt.def: FORCE
+	$(MAKE) REVC1= REVC=1 $@
+
+# spares under which the routing session found no way into the pins past
+# revision C's wires (trial t19: spare_c04_nand23, a short between its B and Y
+# that 63 rounds left)
+REVC1_AVOID := spare_c04_nand23
+$(BUILD)/eco_edits.sum: $(REVC1_START)/3_place.v $(REVC1_START)/6_final.v $(REVC1_START)/6_final.def $(BUILD)/1_synth.v \
+		scripts/metal_eco.py scripts/netlist.py scripts/scan_chains.py scripts/eco_patch.py FORCE
+	$(call checksum,$^,$(REVC1_AVOID))
+
+$(BUILD)/7_1_edit.sum: $(REVC1_START)/6_final.odb $(BUILD)/eco_edits.tcl flow/setup.tcl $(LAYOUT_HOOKS) flow/revc1/edit.tcl $(LEVEL_SETTINGS) FORCE
+	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
+
+$(BUILD)/7_2_hold.sum: $(BUILD)/7_1_edit.def $(BUILD)/eco_nets.txt scripts/eco_route_def.py scripts/clock_spacing.py FORCE
+	$(call checksum,$^,$(PLATFORM_DIR) $(CLOCK_RULE))
+
+$(BUILD)/7_3_route.sum: $(BUILD)/7_2_hold.def flow/revc1/route.tcl FORCE
+	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
+
+$(BUILD)/6_final.sum: $(BUILD)/7_1_edit.def $(BUILD)/7_3_route.def $(BUILD)/eco_nets.txt scripts/eco_route_def.py \
+		flow/revb/extract.tcl flow/revc1/load_def.tcl flow/revc1/final.tcl flow/setup.tcl $(LAYOUT_HOOKS) $(SDC_FUNC) $(LEVEL_SETTINGS) FORCE
+	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS) $(shell openroad -version))
 else ifeq ($(REVB),1)
 # revision B closes on the parasitics that sign-off's extraction gives the
 # routed layout: rounds of extraction and repair, rerouted in place, until a
@@ -297,27 +332,42 @@ pin-table: $(VIEWS)/$(TOP).lef scripts/pin_table.py
 $(BUILD)/timing_model.sdc: $(SDC_FUNC)
 	grep -v "^set_driving_cell" $< > $@
 
-# the sign-off command reads the placed layout for its early checks
-early: $(BUILD)/3_place.def
+# the sign-off command reads the placed layout for its early checks, and the
+# synthesized netlist of an ECO level, which CI does not lay out
+EARLY_INPUT = $(if $(FINAL_ONLY),$(BUILD)/1_synth.v,$(BUILD)/3_place.def)
+early: $(EARLY_INPUT)
 	@test -f $(SIGNOFF_CONFIG) || { echo "$(SIGNOFF_CONFIG) is missing"; exit 1; }
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
 # the testbench, its coverage and mutants in the sign-off command
 function: $(if $(ECO)$(REVB),eco-sources)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function$(SUFFIX)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function$(SUFFIX)
 
-# every level, one after the other: for each, every stage to the layout and
-# its views, then the sign-off command and the level's own checks; any level
-# failing fails the target, after all have run. The ECO level starts from the
-# layout that the first builds.
+# every level: the sources first, then each level's layout and views, the
+# four that start from the RTL side by side and the two ECO levels after
+# their starts, then the sign-off command and the level's own checks,
+# SIGNOFF_JOBS levels side by side as memory allows, each on its share of
+# the cores. Any level failing fails the target, after all have run.
+LEVELS := base 1100 eco1 revb revc revc1
+level_flags = $(if $(filter base,$1),GRADE=,$(if $(filter 1100,$1),GRADE=1100,$(if $(filter eco1,$1),ECO=1,$(if $(filter revb,$1),REVB=1,$(if $(filter revc,$1),REVC=1,REVC1=1)))))
+VIEW_TARGETS := gds lef lib netlist spef sdc picture
+SIGNOFF_JOBS ?= 3
+CORES := $(shell nproc)
+SIGNOFF_CORES ?= $(CORES)
 signoff:
 	@status=0; \
-	$(MAKE) signoff-level GRADE= || status=1; \
-	$(MAKE) signoff-level GRADE=1100 || status=1; \
-	$(MAKE) signoff-level ECO=1 || status=1; \
-	$(MAKE) signoff-level REVB=1 || status=1; \
-	$(MAKE) signoff-level REVC=1 || status=1; \
+	$(MAKE) eco-sources && $(MAKE) REVC1=1 eco-sources || status=1; \
+	$(MAKE) -j 4 -k views-base views-1100 views-revb views-revc || status=1; \
+	$(MAKE) -j 2 -k views-eco1 views-revc1 || status=1; \
+	$(MAKE) -j $(SIGNOFF_JOBS) -k SIGNOFF_CORES=$$(( $(CORES) / $(SIGNOFF_JOBS) )) $(addprefix checks-,$(LEVELS)) || status=1; \
 	exit $$status
+
+.PHONY: $(addprefix views-,$(LEVELS)) $(addprefix checks-,$(LEVELS))
+views-%:
+	$(MAKE) $(call level_flags,$*) $(VIEW_TARGETS)
+
+checks-%:
+	$(MAKE) -k $(call level_flags,$*) signoff-run project-checks
 
 # one level: -k runs the sign-off command and the checks, and either fails it
 signoff-level: gds lef lib netlist spef sdc picture
@@ -353,6 +403,18 @@ signoff-revc:
 handoff-revc:
 	$(MAKE) REVC=1 handoff
 
+# release 1.5, revision C1, to sign-off and hand-off
+signoff-revc1:
+	$(MAKE) signoff-level REVC1=1
+handoff-revc1:
+	$(MAKE) REVC1=1 handoff
+
+# revision C1's power reference: the patched workload on revision C's layout,
+# in the sign-off command's power check alone
+.PHONY: power-reference
+power-reference:
+	signoff run signoff/$(TOP)_revc1.toml --only power -D layout=flow_revc -j $(SIGNOFF_CORES) --out build/signoff/power_reference_revc
+
 # revision C's decap share in each bin, from revision B's repair cells on its
 # routed layout; the table is committed, and make rebuilds revision B for it
 .PHONY: decap-share
@@ -365,19 +427,23 @@ decap-share:
 
 # SIGNOFF_ARGS passes options such as --record to the sign-off command
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
-# the ECO's [frozen] table, whose exceptions are the cells that the ECO removed
-# and the flops that it added; make frozen-table writes it, and the ECO level's
-# checks hold the committed table to the layout just built
-FROZEN_TABLE := signoff/$(TOP)_eco1_frozen.toml
+# the ECO levels' [frozen] tables: release 1.2's excepts the cells that its
+# ECO removed and the flops that it added, revision C1's keeps every cell and
+# the base layers; make frozen-table writes them, and each level's checks
+# hold the committed table to the layout just built
+FROZEN_TABLE := signoff/$(LEVEL)_frozen.toml
+FROZEN_START := $(if $(REVC1),$(REVC1_START),$(ECO_START))/6_final.def
+FROZEN_ARGUMENTS = --start $(FROZEN_START) --final $(BUILD)/6_final.def \
+	$(if $(REVC1),--metal-only --edits $(BUILD)/eco_edits.json --command "make frozen-table REVC1=1",--clock-prefix eco1_clock)
 .PHONY: frozen-table check-frozen-table
 frozen-table: $(BUILD)/6_final.def scripts/frozen_table.py
-	@test -n "$(ECO)" || { echo "the frozen table belongs to the ECO level: make frozen-table ECO=1"; exit 1; }
-	python3 -B scripts/frozen_table.py --start $(ECO_START)/6_final.def --final $< --clock-prefix eco1_clock --out $(FROZEN_TABLE)
+	@test -n "$(FINAL_ONLY)" || { echo "the frozen tables belong to the ECO levels: make frozen-table ECO=1 or REVC1=1"; exit 1; }
+	python3 -B scripts/frozen_table.py $(FROZEN_ARGUMENTS) --out $(FROZEN_TABLE)
 
 check-frozen-table: $(BUILD)/6_final.def scripts/frozen_table.py
-	python3 -B scripts/frozen_table.py --start $(ECO_START)/6_final.def --final $< --clock-prefix eco1_clock --out $(BUILD)/frozen_table.toml
+	python3 -B scripts/frozen_table.py $(FROZEN_ARGUMENTS) --out $(BUILD)/frozen_table.toml
 	diff -u $(FROZEN_TABLE) $(BUILD)/frozen_table.toml
 
 # the checks of each level, and those of one: the RTL's latency and its
@@ -385,7 +451,7 @@ check-frozen-table: $(BUILD)/6_final.def scripts/frozen_table.py
 # grade is held to the slot of zevio_tex
 LEVEL_CHECKS := register-names flow-ci check-floorplan staging-report staging-report-final check-clock check-scan-enable \
 	check-views view-top equiv equiv-final scan-sim reset-sim staging-netlist vt-census
-project-checks: $(LEVEL_CHECKS) $(if $(GRADE),check-dropin,$(if $(ECO),check-dropin check-frozen-table latency,$(if $(REVB),check-dropin latency hold-cells $(if $(REVC),spare-report decap-count),equiv-frozen latency)))
+project-checks: $(LEVEL_CHECKS) $(if $(GRADE),check-dropin,$(if $(ECO),check-dropin check-frozen-table latency,$(if $(REVB),check-dropin latency hold-cells $(if $(REVC),spare-report decap-count clock-spacing) $(if $(REVC1),check-frozen-table eco-path),equiv-frozen latency)))
 
 # revision C's spare clusters: their content, ties, open outputs and place,
 # the worst distance from a standard cell to the nearest cluster, and the
@@ -393,10 +459,10 @@ project-checks: $(LEVEL_CHECKS) $(if $(GRADE),check-dropin,$(if $(ECO),check-dro
 SPARE_DEF ?= $(BUILD)/6_final.def
 SPARE_CLUSTERS := 33
 .PHONY: spare-report decap-count
-spare-report: $(SPARE_DEF) scripts/spare_report.py scripts/def_reader.py
+spare-report: $(SPARE_DEF) scripts/spare_report.py scripts/def_reader.py $(if $(REVC1),$(BUILD)/eco_edits.json)
 	@mkdir -p $(CHECKS)
 	python3 -B scripts/spare_report.py --platform $(PLATFORM_DIR) --def $(SPARE_DEF) --clusters $(SPARE_CLUSTERS) \
-		--max-distance 25 --min-share 1.0 --max-share 2.0 \
+		--max-distance 25 --min-share 1.0 --max-share 2.0 $(if $(REVC1),--used $(BUILD)/eco_edits.json) \
 		--map $(CHECKS)/spare_map.csv --rst $(CHECKS)/spare_map.rst | tee $(CHECKS)/spare_report.log
 
 # revision C's spare cells' power, the spare flops' clock power on a line of
@@ -410,9 +476,28 @@ spare-power: scripts/spare_power.py scripts/def_reader.py
 
 # revision C's decaps: the same cells, locked and in the same places, from
 # the layout before detailed routing to the final one
-decap-count: $(BUILD)/5_1_grt.def $(BUILD)/6_final.def scripts/decap_count.py scripts/def_reader.py
+DECAP_PLACED := $(if $(REVC1),$(REVC1_START),$(BUILD))/5_1_grt.def
+decap-count: $(DECAP_PLACED) $(BUILD)/6_final.def scripts/decap_count.py scripts/def_reader.py
 	@mkdir -p $(CHECKS)
-	python3 -B scripts/decap_count.py --platform $(PLATFORM_DIR) --placed $(BUILD)/5_1_grt.def --final $(BUILD)/6_final.def | tee $(CHECKS)/decap_count.log
+	python3 -B scripts/decap_count.py --platform $(PLATFORM_DIR) --placed $(DECAP_PLACED) --final $(BUILD)/6_final.def | tee $(CHECKS)/decap_count.log
+
+# the clock rule's own spacing, which sign-off's routing check holds to the
+# LEF's: every shape of each net under the rule against the shapes of other
+# nets on its layers, on the final layout
+.PHONY: clock-spacing eco-path
+clock-spacing: $(BUILD)/6_final.def scripts/clock_spacing.py scripts/def_reader.py
+	@test -n "$(CLOCK_RULE)" || { echo "clock-spacing: $(LEVEL) has no clock rule"; exit 1; }
+	@mkdir -p $(CHECKS)
+	python3 -B scripts/clock_spacing.py $(BUILD)/6_final.def --rule $(CLOCK_RULE) --platform $(PLATFORM_DIR) | tee $(CHECKS)/clock_spacing.log
+
+# revision C1's edit: the edited netlists' agreement with the patched RTL's
+# in simulation, the router's check of the spliced layout and the fill
+# decode's path through the spares
+eco-path: $(BUILD)/6_final.odb
+	@grep -h "^metal_eco" $(BUILD)/eco_edits.rpt
+	@grep -h "^eco:" $(LOGS)/7_1_edit.log $(LOGS)/6_final.log
+	@grep -q "^eco: 0 router violations" $(LOGS)/6_final.log || { echo "the spliced layout has router violations"; exit 1; }
+	@grep -h "slack\|revc1_\|Startpoint\|Endpoint" $(BUILD)/reports/6_eco_path.rpt
 
 # the equivalence step on the final netlist, with its hold cells and tree.
 # Revision B copies clock gates beside far registers, and against the RTL
@@ -421,7 +506,11 @@ decap-count: $(BUILD)/5_1_grt.def $(BUILD)/6_final.def scripts/decap_count.py sc
 # one register by register, with each copy of a clock gate taken as its
 # original (the copies have their original's inputs)
 equiv-final:
-ifeq ($(REVB),1)
+ifeq ($(REVC1),1)
+	$(MAKE) equiv REVC1=1 EQUIV_STAGE=3_place_edited
+	$(MAKE) equiv-netlists REVC1=1 EQUIV_GOLDEN=$(BUILD)/3_place_edited.v EQUIV_CANDIDATE=$(BUILD)/6_final.v \
+		EQUIV_NAME=place_final EQUIV_OPTIONS="cloned_gates: allow"
+else ifeq ($(REVB),1)
 	$(MAKE) equiv REVB=1
 	$(MAKE) equiv-netlists REVB=1 EQUIV_GOLDEN=$(BUILD)/3_place.v EQUIV_CANDIDATE=$(BUILD)/6_final.v \
 		EQUIV_NAME=place_final EQUIV_OPTIONS="cloned_gates: allow"
@@ -565,19 +654,33 @@ view-top: $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib scripts/view_top.py scri
 		grep -q "^view_top $$corner PASS" $(VIEW_TOP)/$$lower.log || status=1; \
 	done; exit $$status
 
-# what every landing must pass: zevio_tex to placement with its checks, the
-# grade to placement with its early sign-off run, the ECO's testbench,
-# coverage and mutants on its patched RTL, and revision B to placement with
-# its early sign-off run, placement checks and the equivalence of its placed
-# netlist with the patched RTL, and revision C as far, with its spare report
-# on the placed layout
-ci: function
-	$(MAKE) latency place register-names flow-ci check-floorplan staging-report equiv early
+# what every landing must pass, the levels side by side: zevio_tex to
+# placement with its checks, the grade to placement with its early sign-off
+# run, revisions B and C as far with their early runs, placement checks and
+# the equivalence of their placed netlists with the patched RTL, revision C's
+# spare report on its placed layout, and the two ECO levels' testbench,
+# coverage and mutants on their patched RTL with the early run on their
+# synthesized netlists
+CI_JOBS ?= 6
+ci:
+	$(MAKE) eco-sources
+	$(MAKE) REVC1=1 eco-sources
+	$(MAKE) -j $(CI_JOBS) -k SIGNOFF_CORES=$$(( $(CORES) / $(CI_JOBS) + 1 )) ci-base ci-1100 ci-revb ci-revc ci-eco1 ci-revc1
+
+.PHONY: ci-base ci-1100 ci-revb ci-revc ci-eco1 ci-revc1
+ci-base:
+	$(MAKE) function latency place register-names flow-ci check-floorplan staging-report equiv early
+ci-1100:
 	$(MAKE) GRADE=1100 place register-names flow-ci check-floorplan staging-report early
-	$(MAKE) ECO=1 function
+ci-revb:
 	$(MAKE) REVB=1 place register-names flow-ci check-floorplan staging-report equiv early
+ci-revc:
 	$(MAKE) REVC=1 place register-names flow-ci check-floorplan staging-report equiv early
 	$(MAKE) REVC=1 spare-report SPARE_DEF=build/flow_revc/3_place.def
+ci-eco1:
+	$(MAKE) ECO=1 function synth early
+ci-revc1:
+	$(MAKE) REVC1=1 function synth early
 
 clean:
 	rm -rf $(BUILD)

@@ -400,6 +400,67 @@ Later changes
        tree, and the clock check fails any such net without it.
      - ``make check-clock REVC=1`` (its rule count, seen to fail on a layout
        without the rule) and sign-off's routing check
+   * - F1
+     - An incremental detailed route of the touched nets also moves
+       neighbouring wires and clock trunks, whatever their wire type, and
+       the packet input lies where revision C's trunk ends and its taps
+       begin; revision C has 0.8 ps of hold room over the target, and the
+       frozen check's clock-tree and base-layer keeps pass when a clock wire
+       moves.
+     - serious
+     - The edit's nets are routed in a session of their own from revision
+       C's DEF, with every other net held as special wiring, and spliced
+       into the edited DEF; nets rerouted are bounded by the edit list's 30.
+     - sign-off's frozen check (``nets_rerouted`` at most 30, every cell
+       kept, base layers kept), ``make check-clock REVC1=1`` (217 of 217 nets
+       with the rule, insertion, skew and slew within 1 ps of revision C's),
+       and ``make clock-spacing REVC1=1``
+   * - F2
+     - A zero-count flag registered beside the port register reloads at
+       every edge, so a fill of count 5 waiting in stage 1 would read the
+       flag of a fill of count 0 on the port, and a fill of count 0 taken
+       from the skid buffer would read a later packet's flag.
+     - serious
+     - A flag, if one is needed, loads exactly when the stage-1 packet
+       register loads and from the same source. Revision C1 needs none: the
+       decode is qualified by the count in stage 1 itself, with 43.0 ps of
+       setup left.
+     - the patched testbench's directed cases (b) behind a fill of count 5
+       and (c) from the skid buffer behind a bank conflict, and sign-off
+       setup with ``make setup-groups REVC1=1``
+   * - F3
+     - Revision C1 starts from the routed database and has no placed
+       netlist of its own, while its final netlist keeps revision C's
+       clock-gate copies, so its final-netlist equivalence could not run.
+     - serious
+     - The edit list is applied to revision C's placed netlist too, which is
+       proved equal to revision C1's RTL, and the final netlist equal to it
+       register by register, copies taken as their originals.
+     - ``make equiv-final REVC1=1``, and sign-off's equiv and rtl checks
+   * - F4
+     - Splitting the released runs' fills of 1,024 words with a new random
+       draw changes every later draw, the workload's stimulus with it, and
+       the released bench already has sign-off's twelve runs.
+     - serious
+     - Each such fill is split into two of 512 from the same drawn word and
+       the next tag with no new draw, the directed cases go into existing
+       runs, and revision C's power on the patched workload is the
+       reference.
+     - sign-off's bench check (twelve runs), the workload run's cycles and
+       status words on revision C's RTL and revision C1's (5,172 cycles on
+       both), and ``make power-reference``
+   * - F5
+     - Flat synthesis can build the malformed decode without a type-9
+       term, so qualifying only the fill start would leave a fill of count 0
+       in stage 1 with neither a fill nor a status word.
+     - minor
+     - The edit list is derived from revision C's netlists by function, and
+       moves every load of the one net that carries the fill decode, the
+       malformed decode's among them.
+     - simulation of both edited netlists against revision C1's synthesized
+       netlist at every endpoint (``scripts/metal_eco.py``), ``make
+       equiv-final REVC1=1``, and the directed cases in sign-off's gate-level
+       bench run
 
 Left unchecked by the review: the exit from scan mode while reset is held,
 clock gates against the synchronous reset, the timing of the cycle-14 blend

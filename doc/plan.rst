@@ -1336,3 +1336,143 @@ Targets
 
 The staging-file report, IR drop, SLVT share, scan chains and every own check
 are held as for revision B, and ``make correlation`` as in run r14.
+
+Revision C1: release 1.5
+------------------------
+
+Revision C1 (level ``zevio_tex_revc1``, release 1.5) makes a fill command of
+count 0 malformed, in metal alone, on the routed layout of revision C as make
+rebuilds it (``build/flow_revc``). Every cell of revision C keeps its place
+and master, fill and decaps included, and only spare cells and wiring change,
+as a metal revision of a taped-out block would be made. ``make REVC1=1
+TARGET`` builds any target of the level, in ``build/flow_revc1``, with
+revision C's constraints and settings.
+
+Sources
+~~~~~~~
+
+The sources of revisions B and C (those of release 1.2) stay as they are.
+The patches of ``eco/revc1`` apply after those of ``eco/`` into a source
+folder of the level's own (``make REVC1=1 eco-sources`` fills
+``build/revc1/src``). The RTL patch is the smallest that states the change:
+stage 1 of the packet input decodes a fill only with a nonzero count, so a
+fill of count 0 falls into the malformed decode, which already returns the
+packet's type and tag with words moved 0. The fill interface is left as it
+is, and its term for a count of 0 becomes unreachable, as dead logic stays
+in a metal fix. No zero-count flag is registered, because the qualified
+decode meets timing through spare gates (below).
+
+Edit list
+~~~~~~~~~
+
+Flat synthesis need not keep the RTL's decode, so the edit list is derived
+from revision C's netlists (``scripts/metal_eco.py``, run by the level's
+first stage). The fill decode of stage 1 (``s1_valid`` and type 9) is found
+by its function in random and biased simulation of both the placed and the
+final netlist, which must carry it on exactly one net. In both it is the
+output of ``_10300_`` (``AND5x1``, net ``_03375_``), which has two loads: the
+malformed decode (``_10303_/E``, an ``OR5x2``), which feeds the malformed
+push and, through the command release, stage 1, the skid buffer and
+``pkt_ready``, and the fill start (``_10336_/B``, an ``AND3x1``), which feeds
+the fill interface and ``command_started``. Both loads move to the qualified
+decode, so the edit reaches the fill start and the malformed push and every
+term behind them. The edited placed and final netlists are then simulated
+against the synthesized netlist of revision C1's RTL at every register,
+clock gate, memory pin and port, with half of the patterns holding a fill in
+stage 1 and half of those a count of 0: revision C differs from it at 440
+endpoints, and both edited netlists agree with it at all of them.
+
+The count's zero test takes the inverted count bits at the ``QN`` pins of
+``s1_packet[19:10]``. A ``NAND2`` of two bits is their OR, a ``NOR2`` of two
+such pairs is zero over four bits, a ``NAND2`` of those is nonzero over
+eight, and the spare ``AO22x1`` of a flop set gives the decode AND the
+nonzero count, with the decode on both of its AND terms (``A1`` and ``B1``)
+and the fifth pair on ``B2``. The bits are paired nearest first, because
+stage 1's count bits lie 32 um apart (``s1_packet[16..18]`` near x = 134 um,
+the rest near x = 102 um), and the pair farthest from the decode takes the
+shortest way, straight into the ``AO22``. Each gate takes the spare of its
+kind in the cluster nearest its inputs, the ``AO22`` the one nearest the
+decode. A spare ``NAND2xp5``, ``NOR2xp33`` or ``AO22x1`` drives at most
+10 um of its own wire; beyond that it drives a spare ``BUFx2`` of its own
+cluster, which drives the wire.
+
+.. list-table:: Spares of the edit list by cluster (``build/flow_revc1/eco_edits.rpt``, trial t21)
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Cluster
+     - Spares
+     - Function
+   * - c04
+     - ``nand20``, ``nand21``, ``nand22``, ``nor20``, ``nor21``, ``nand24``,
+       ``buf0``
+     - the pairs (13, 19), (10, 11) and (12, 15), zero over (10, 11, 13,
+       19) and over (12, 14, 15, 16), nonzero over those eight bits, and its
+       buffer toward c03
+   * - c05
+     - ``nand20``, ``buf0``
+     - the pair (14, 16) and its buffer
+   * - c06
+     - ``nand20``, ``buf0``
+     - the pair (17, 18) and its buffer toward c03
+   * - c03
+     - ``sel0`` (``AO22x1``)
+     - the qualified decode, 8.5 um from the decode's cells
+
+Unused inputs are not left on a tie: the ``AO22`` uses all four, and each
+other gate both of its inputs. Every other spare stays tied, the flops and
+selects of the flop sets included. ``spare_c04_nand23`` is left out of the
+choice, because in trial t19 the router found no way into its pins past
+revision C's wires and left a short between its ``B`` and ``Y`` after 63
+rounds.
+
+The edit touches 30 nets: the 12 new outputs, the ten ``QN`` nets and the
+decode net that gain loads, and the seven tie nets that lose them. That is
+the bound on the frozen check's rerouted nets.
+
+Depth and timing
+~~~~~~~~~~~~~~~~
+
+Revision C has 220.5 ps of setup slack at SS through the decode (sign-off's
+parasitics of run r15, to ``pkt_ready`` through the command release) and
+at least 211.8 ps from each count register. The longest way through the
+edit is four spare gates and two buffers, from ``s1_packet[16]`` through
+c05, c04 and c03. At about 40 ps for each weak spare gate on a short wire and
+45 ps for each buffer on a long one, with the count registers' ``QN`` some
+20 ps slower under their new loads, the qualified decode arrives about
+170 ps after the plain one, which leaves about 50 ps of the 220.5 ps. The
+flow's timing of trial t21 on the extracted wires reads +43.0 ps on that
+path, the worst register path of the block. In trial t20, with every gate
+in the cluster nearest the stage-1 registers and no buffers, a ``NAND2xp5``
+drove 25 um to the ``AO22`` at a slew of 219 ps and the path read +4.8 ps.
+
+Routing session
+~~~~~~~~~~~~~~~
+
+The router's incremental detailed route moves neighbouring wires and clock
+trunks to make way, whatever their wire type, so the edit's nets are routed
+in a session of their own. ``flow/revc1/edit.tcl`` joins the spares and moves
+the decode's loads on revision C's database, takes off the wires of the 30
+nets and checks that no cell moved or changed. ``scripts/eco_route_def.py``
+then writes every other net, clock nets included, as special wiring with its
+exact shapes, so that the router takes it as fixed metal. The router keeps
+only the LEF's spacing from fixed metal, so the shapes of the 217 clock nets
+under the rule are widened there by the rule's extra spacing (18 nm on M2
+and M3, 24 nm on M4 and M5, 32 nm on M6 and M7). The widened shapes break
+rules among themselves, so only the session's violations on the edit's nets
+count, and there must be none. The session's wires of the 30 nets replace
+their entries in the edited DEF, and every other entry stays as revision C
+wrote it. The router checks the spliced layout again before the final
+timing.
+
+Equivalence
+~~~~~~~~~~~
+
+Revision C1's final netlist carries revision C's clock-gate copies, and a
+direct proof of such a netlist against the RTL had no answer, so the proof
+takes revision C's two steps. ``scripts/metal_eco.py`` applies the same edit
+list to revision C's placed netlist, which holds the spares
+(``build/flow_revc1/3_place_edited.v``). That netlist is proved equal to
+revision C1's RTL, and the final netlist equal to it register by register,
+with each copy of a clock gate taken as its original (``make equiv-final
+REVC1=1``).

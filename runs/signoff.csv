@@ -79,3 +79,19 @@ zevio_tex_revc,setup_slack_ns,0.052549
 zevio_tex_revc,synth_cells,37722
 zevio_tex_revc,timed_endpoints,46217
 zevio_tex_revc,wire_length_um,500721
+zevio_tex_revc1,bench_alternate_pair_rate,1
+zevio_tex_revc1,bench_cycles,5172
+zevio_tex_revc1,bench_pair_rate,1
+zevio_tex_revc1,cell_area_um2,7556.87
+zevio_tex_revc1,core_area_um2,18492
+zevio_tex_revc1,die_area_um2,19978.7
+zevio_tex_revc1,excepted_endpoints,4
+zevio_tex_revc1,exceptions,5
+zevio_tex_revc1,hold_slack_ns,0.012023
+zevio_tex_revc1,max_delays_ns,0.5
+zevio_tex_revc1,period_ns,1
+zevio_tex_revc1,power_mw,67.8351
+zevio_tex_revc1,setup_slack_ns,0.043147
+zevio_tex_revc1,synth_cells,38382
+zevio_tex_revc1,timed_endpoints,46217
+zevio_tex_revc1,wire_length_um,501133

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""List the DRC windows of an ECO layout that hold a cell the ECO added or a net whose wires it changed."""
+"""List the DRC windows of an ECO layout that hold a cell the ECO added or a point of a net whose wires it changed."""
 
 import argparse
 import re
@@ -89,8 +89,9 @@ def main():
         changed += 1
         for x, y in route_points(entry):
             mark(x, y)
-    if not added or not changed:
-        sys.exit("eco_windows: the ECO layout adds no cell or changes no net")
+    # a metal-only ECO adds no cell, so only a layout with neither is refused
+    if not added and not changed:
+        sys.exit("eco_windows: the ECO layout adds no cell and changes no net")
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(name(cell) for cell in sorted(windows)) + "\n")
     print(f"eco_windows: {len(added)} cells added, {changed} nets with new wires, "

@@ -2,6 +2,7 @@
 """Write the [frozen] table of an ECO's sign-off configuration from its start and final layouts."""
 
 import argparse
+import json
 import re
 import sys
 
@@ -33,6 +34,10 @@ def quoted(names):
 
 
 def metal_only(arguments):
+    nets = None
+    if arguments.edits:
+        with open(arguments.edits) as handle:
+            nets = len(json.load(handle)["touched_nets"])
     # the final layout must hold exactly the start's cells with the same masters
     before = components(arguments.start)
     after = components(arguments.final)
@@ -49,7 +54,11 @@ def metal_only(arguments):
         handle.write(f'start = "{arguments.start}"\n')
         handle.write('keep = ["pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]\n')
         handle.write('layers = ["M8", "M9", "V7", "V8"]\n')
-    print(f"frozen_table: {arguments.out}, metal-only, {len(before)} cells in both layouts")
+        if nets is not None:
+            handle.write(f"\n# the nets whose pins the edit list changes ({arguments.edits})\n")
+            handle.write(f'[[goal]]\nfigure = "nets_rerouted"\nmax = {nets}\n')
+    print(f"frozen_table: {arguments.out}, metal-only, {len(before)} cells in both layouts"
+          + (f", at most {nets} nets rerouted" if nets is not None else ""))
 
 
 def main():
@@ -61,6 +70,7 @@ def main():
     parser.add_argument("--metal-only", action="store_true",
                         help="a metal-only ECO: every cell stays, and the base layers are kept too")
     parser.add_argument("--command", default="make frozen-table ECO=1", help="the make command named in the header")
+    parser.add_argument("--edits", help="edit list (JSON) of a metal-only ECO, whose net count bounds the nets rerouted")
     arguments = parser.parse_args()
     if arguments.metal_only:
         metal_only(arguments)
