@@ -505,6 +505,107 @@ copy of the final DEF without one decap, and on one with a decap moved and
 another unlocked; the spare power report on a copy of the instance table
 without the spare cells.
 
+Release 1.5: revision C1
+------------------------
+
+Revision C1 (``zevio_tex_revc1``) has its own model and testbench patches
+(``eco/revc1``), written from the interface specification without reading
+the RTL patch. The model and the port checker take a fill of count 0 as
+malformed: the model expects the error status word (code 15, type 9, the
+tag, words moved 0) and leaves the texel buffer as it was, and the checker
+fails if ``fill_ready`` rises or a fill word is taken while such a fill is
+the current command.
+
+Every released run keeps its stimulus. Each fill of 1,024 words that a
+released run draws, the texture setup's among them, is sent as two fills of
+512 built from the same drawn packet word and payload, the second with the
+next tag. Later command tags move up by one, and no random draw is added. A
+dump of every item of all twelve runs from the old and new bench showed the
+same generator state after the released stream and the same items apart
+from the splits. The stored port signatures cover each run up to its first
+fill of count 0; they were taken from release 1.0.1's RTL and match
+revisions C and C1.
+
+.. list-table:: Directed cases of revision C1
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Case
+   * - ``random`` (seeds 1 and 2)
+     - a fill of count 0 between pairs in mid-traffic, then a pair that reads
+       the word where it starts
+   * - ``backpressure``
+     - a fill of count 0 right behind a fill of count 5 that waits in stage 1
+       for pairs asking every bank twice to drain, at full and at 50% back
+       pressure; the fill of 5 must take exactly 5 words
+   * - ``conflicts``
+     - a fill of count 0 taken into the skid buffer while a pair waits for
+       its bank grants
+   * - ``reset_traffic``
+     - a fill of count 0 as the first packet after a reset, taken at the
+       first edge that can take one
+   * - ``commands``
+     - fills of count 1, 0 and 1,023 back to back, then 1,023, 0 and 1
+
+In each case the L2 end offers the next fill's first word on the fill port
+from the time the fill of count 0 is offered, so ``fill_valid`` is high
+throughout, and a later pair reads the old texels where the fill of count 0
+would start. On revision C's RTL the six runs that hold directed cases fail
+within about 25 cycles of the first fill of count 0 ("fill_ready high after
+the fill of count 0 ..." or "fill word ... taken for the fill of count 0"),
+and the other six pass. On revision C1's RTL all twelve pass, and in
+sign-off's gatesim on its synthesized and final netlists.
+
+The workload run sends no fill of count 0. It prints its cycles and a
+signature of its status words, which are the same on revision C's RTL and
+revision C1's (5,172 cycles, signature ``4d39fb02c66ce10d``); with the split
+fill it runs 6 cycles longer than the released workload's 5,166. ``make
+power-reference`` runs sign-off's power check on revision C's layout with
+this workload, as the reference for revision C1's power.
+
+Sign-off's function checks on revision C1's sources: 749 of 750 lines and
+252 of 255 branches covered, 30 of 30 drawn mutants caught and 20 of 20
+control mutants. No mutant of the sign-off draw survived, so none is listed
+for the fill interface's term for a count of 0, which no input reaches in
+revision C1; with ``--seed 2`` the mutant that holds that term at 0 was
+proved to change nothing, as expected.
+
+Revision C1 has every project check of revision C (``make project-checks
+REVC1=1``), with the targets of its own plan:
+
+* ``make check-clock REVC1=1`` holds the mean insertion at SS and FF within
+  1 ps of revision C's (332.8 and 199.3 ps), skew at SS to 30.9 ps, the
+  clock-pin slew at TT to 34.0 ps, and 217 of 217 nets above the leaves to
+  the rule.
+* ``make spare-report REVC1=1`` takes the edit list's 12 used spares
+  (``--used``) and checks that each is wired as the list says; every other
+  spare is held as before. It failed on revision C's layout with the same
+  list (35 pins not as listed).
+* ``make decap-count REVC1=1`` holds revision C1's decaps to revision C's
+  placed before detailed routing.
+* ``make check-frozen-table REVC1=1`` holds the committed ``[frozen]`` table
+  to the one generated from the layouts just built; it refuses a layout
+  with a cell added, removed or changed.
+* ``make eco-path REVC1=1`` prints the edit list's simulation result, the
+  router's check of the spliced layout (it fails on any violation) and the
+  fill decode's path through the spares.
+* ``make clock-spacing`` (revisions C and C1) measures the spacing that each
+  net under the clock rule keeps from every other net's shapes on its layers:
+  wires, vias and patches of other nets, special wiring, ports and cell
+  pins, from edge to edge and straight across at corners. It passes on the
+  final layouts of revisions C and C1, and failed on a copy of revision C's
+  DEF with a wire planted 36 nm from a clock wire on M4 (the LEF's spacing
+  is 24 nm, the rule's 48 nm), and on copies with a touching wire and an
+  M6 wire at 48 nm. Shapes that the router wrote as taper near pins are
+  reported but not failed, since in the DEF they keep the default rule.
+
+``scripts/metal_eco.py`` refuses an edit list that leaves any endpoint of the
+edited placed or final netlist different from revision C1's synthesized
+netlist in simulation, and ``scripts/eco_route_def.py`` refuses a routing
+session that leaves a violation on an edit net; the latter failed on the
+violation report of trial t19's session (the short at ``spare_c04_nand23``).
+
 Known weaknesses
 ----------------
 
@@ -524,12 +625,22 @@ Known weaknesses
 * Revision C's spare flops' leaf wire power is an estimate from routed
   distance, not from extraction; the decaps have no electrical model, and
   supply droop is not analyzed.
-* Revision C's spare cells are checked for place, content and connection, not
-  for use: no metal-only fix has yet been made with them.
-* Sign-off's routing check holds revision C's nets with the clock rule to the
-  LEF's spacing, not to the rule's; ``make check-clock REVC=1`` counts the
-  rule on each net in the DEF, and no check measures the spacing that the
-  router kept on them.
+* Revision C1's directed cases show on revision C only the first failing
+  case of each run, since the run stops there; the later ones were seen to
+  fail on scratch copies with the first case taken out. The pairs that read
+  the old texels never fired on revision C, because the port checks fire
+  first, so their power to catch a write without a fill word is not shown.
+  A reset while a fill of count 0 is active or its status word waits, a fill
+  of count 0 in test mode and one with ``fill_valid`` low are not run.
+* Runs with directed cases have port signatures only up to their first fill
+  of count 0; after it only the model and the checker judge.
+* With ``--seed 2``, two mutants of released logic survive on revision C1's
+  sources (the aligner's ``release_mask[0]`` held at 0, and its owner
+  compare held at 1); no test for them has been written.
+* The clock-spacing check measures corners straight across; 45 corner pairs
+  of revision C pass only by that measure, and fail with
+  ``--axis-corners``. It leaves out end-of-line and parallel-run rules and
+  macro obstructions.
 
 * Macro activity is exact only where the specification makes it so. Texel
   reads are held to a range where a pair shares words with a pair that was not

@@ -11,6 +11,11 @@ edit's nets count.
 
 splice: the edit's nets, with the wiring that the session gave them, replace
 their entries in the edited DEF; every other line stays as it was.
+
+load-copy: a copy of a DEF with the supply pins after the signal pins, for
+loading into a database; the database then holds its pins in the order of
+the one that the flow built, and its abstract lists them as release 1.0's
+LEF does.
 """
 
 import argparse
@@ -264,6 +269,19 @@ def violations(options):
         sys.exit(1)
 
 
+def load_copy(options):
+    text = open(options.def_path).read()
+    match, statements = split_section(text, "PINS", options.def_path)
+    supply = [statement for statement in statements if re.search(r"\+\s*SPECIAL\b", statement)]
+    signal = [statement for statement in statements if statement not in supply]
+    if not supply:
+        fail(f"{options.def_path} has no supply pin")
+    pins = f"PINS {len(statements)} ;\n" + "".join(statement + " ;\n" for statement in signal + supply) + "END PINS\n"
+    with open(options.out, "w") as handle:
+        handle.write(text[:match.start()] + pins + text[match.end():])
+    print(f"eco_route_def: {options.out} with {len(supply)} supply pins after {len(signal)} signal pins")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.strip().splitlines()[0])
     commands = parser.add_subparsers(dest="command", required=True)
@@ -278,12 +296,15 @@ def main():
     spliced.add_argument("--routed", required=True, help="the DEF of the routing session")
     spliced.add_argument("--touched", required=True)
     spliced.add_argument("--out", required=True)
+    copied = commands.add_parser("load-copy")
+    copied.add_argument("--def", dest="def_path", required=True)
+    copied.add_argument("--out", required=True)
     counted = commands.add_parser("violations")
     counted.add_argument("--report", required=True, help="the routing session's violation report")
     counted.add_argument("--touched", required=True)
     options = parser.parse_args()
     try:
-        {"hold": hold, "splice": splice, "violations": violations}[options.command](options)
+        {"hold": hold, "splice": splice, "load-copy": load_copy, "violations": violations}[options.command](options)
     except DefError as error:
         fail(str(error))
 
