@@ -111,7 +111,8 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.sp
 	python3 -B scripts/eco_route_def.py splice --edited $(BUILD)/7_1_edit.def --routed $(BUILD)/7_3_route.def --touched $(BUILD)/eco_nets.txt \
 		--out $(BUILD)/6_final.def
 	$(call run_logged,FLOW_DEF=$(BUILD)/6_final.def FLOW_SPEF=$(BUILD)/6_final.spef $(EXTRACT),$(LOGS)/6_final_extract.log)
-	$(call run_logged,FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_DEF=$(BUILD)/6_final.def FLOW_OUTPUT=$(BUILD)/6_final_def.odb $(PNR) flow/revc1/load_def.tcl,$(LOGS)/6_final_load.log)
+	python3 -B scripts/eco_route_def.py load-copy --def $(BUILD)/6_final.def --out $(BUILD)/6_final_load.def
+	$(call run_logged,FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_DEF=$(BUILD)/6_final_load.def FLOW_OUTPUT=$(BUILD)/6_final_def.odb $(PNR) flow/revc1/load_def.tcl,$(LOGS)/6_final_load.log)
 	$(call run_logged,$(PNR_ENV) FLOW_INPUT=$(BUILD)/6_final_def.odb FLOW_PARASITICS=$(BUILD)/6_final.spef $(PNR_ROUTE) flow/revc1/final.tcl,$(LOGS)/6_final.log)
 	@grep -h "^eco:\|^worst slack\|^tns\|^Design area" $(LOGS)/6_final.log
 else ifeq ($(REVB),1)
