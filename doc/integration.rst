@@ -965,3 +965,83 @@ every net that drives only buffers, delay cells or clock gates) are routed
 with twice the layers' spacing, rule ``clock_double_spacing`` in the DEF, on
 7,941 um of wire (M6 3,903 um, M7 1,723 um, M5 1,384 um, M4 779 um, M3 and M2
 151 um). The 489 leaf nets keep the default rule.
+
+Release 1.5
+-----------
+
+Release 1.5 is revision C1 of ``zevio_tex`` (level ``zevio_tex_revc1``):
+revision C with one metal-only fix, in which a fill command of count 0 is
+malformed. Twelve spare cells of revision C and the wiring of 30 nets
+changed; every cell keeps its place and master, and every other wire, the
+clock nets' included, is revision C's. A chip that swaps 1.4 for 1.5 keeps
+its floorplan, supply grid, pin routes and clock tree:
+
+* the LEF is that of 1.0 to 1.4, byte for byte (``make check-dropin
+  REVC1=1``);
+* the mean clock insertion over all registers, the skew and the clock-pin
+  slew are within 0.1 ps of 1.4's, and the scan chains are 1.4's;
+* the port budgets inside the block are those of 1.3 and 1.4.
+
+The function is that of release 1.2 except for a fill command with ``count``
+0. Releases 1.2, 1.3 and 1.4 take that count as 1,024 words and fill the
+whole texel buffer, so a fill command whose fields were never written holds
+the packet stream until 1,024 fill words arrive. Release 1.5 answers it with
+an error status word (code 15, type 9, its tag, words moved 0), takes no
+fill word and writes nothing, and holds the stream only until that word is
+queued, as for any malformed packet. Releases 1.0.1 and 1.1 also take count
+0 as 1,024 words. A stream without a fill of count 0 gives the same tiles,
+status words, macro accesses and cycles on releases 1.2 to 1.5; a whole
+texel buffer takes two fill commands in 1.5.
+
+``make handoff-revc1`` collects its views into ``build/handoff_revc1``, named
+``zevio_tex_revc1.*``, with the spare map ``zevio_tex_revc1_spare_map.csv``,
+whose ``used`` column counts the spares that the fix took in each cluster and
+whose last column names them. These figures differ from 1.4 (trial t21,
+whose layout the release run rebuilds):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 1.4 (r15)
+     - 1.5 (t21)
+   * - mean insertion at the registers, SS and FF
+     - 332.8 ps, 199.3 ps
+     - 332.9 ps, 199.3 ps
+   * - skew over all registers, SS and FF
+     - 29.9 ps, 17.6 ps
+     - 29.9 ps, 17.5 ps
+   * - port registers, farthest from the mean, SS and FF
+     - 16.4 ps, 10.7 ps
+     - 16.3 ps, 10.6 ps
+   * - worst clock-pin slew at TT
+     - 30.5 ps
+     - 30.6 ps
+   * - hold at FF, both modes, every timed endpoint
+     - +12.0 ps, ``rst_n`` in shift +16.9 ps
+     - +12.0 ps, ``rst_n`` in shift +16.9 ps
+   * - setup at SS
+     - +52.5 ps
+     - +43.1 ps, on the fill decode through the spares into ``pkt_ready``
+   * - ``scan_en`` settling before the clock, SS and FF
+     - 1,334.0 ps, 758.3 ps
+     - 1,333.9 ps, 758.3 ps
+   * - hold cells
+     - 2,422
+     - 2,422
+   * - workload power at TT
+     - 67.84 mW (67.83 mW on the workload of 1.5's bench)
+     - 67.84 mW
+   * - static IR drop, ``VSS``
+     - 1.29%
+     - 1.29%
+
+The timing models differ from 1.4's in few arcs. Of 1,418 arcs in each
+model, 1,382 at SS and 1,402 at FF are within 0.5 ps of 1.4's. The inputs
+``pkt_data[72]`` and ``pkt_data[114]`` move by up to 4.6 ps at SS and 2.1 ps
+at FF in their setup and hold constraints, because wires of the fix pass
+beside their port registers' input wires, and the model's minimum period of
+``gpu_clk`` at SS is 19.8 ps longer, because the block's worst register path
+is now the fix's, with 43.1 ps of setup slack at SS. The netlist, SPEF and
+GDS are those of the revision C1 layout.

@@ -54,3 +54,6 @@ r15,zevio_tex_1100,e33fed2,signoff,26.3,0,11.3,0,0,49253,11487,96.6,1440.9,0.0,"
 r15,zevio_tex_eco1,e33fed2,signoff,8.6,0,5.4,0,0,50107,11676,46.2,1474.8,0.0,"release 1.4 run, 1.2 rebuilt: DEF byte for byte that of r14's commit and its frozen table matched; SIGNOFF PASS in make signoff and in signoff run --release; manifest in runs/r15_manifest_eco1.txt"
 r15,zevio_tex_revb,e33fed2,signoff,59.3,0,12.0,0,0,46949,11445,116.6,1472.4,0.0,"release 1.4 run, 1.3 rebuilt: DEF byte for byte that of r14; SIGNOFF PASS in make signoff and in signoff run --release; manifest in runs/r15_manifest_revb.txt"
 r15,zevio_tex_revc,e33fed2,signoff,52.5,0,12.0,0,0,48727,11577,105.1,1466.4,0.0,"release 1.4, revision C: DEF byte for byte that of t13; SIGNOFF PASS in make signoff (29 passed) and in signoff run --release; every own check passed but hold-cells (registers 1,123 of 700, scan inputs 204 of 200; listed in signoff/pending); skew 29.9 ps, slew 33.0 ps, insertion 332.8/199.3 ps, 2,422 hold cells, 67.84 mW; manifest in runs/r15_manifest_revc.txt"
+t19,zevio_tex_revc1,uncommitted,eco,,,,,1,,,,,,"first edit list (9 spares in c03 to c05), routing session with every other net held as special wiring: a short between the B and Y pins of spare_c04_nand23 after 63 rounds, in three sessions; the spare is left out since"
+t20,zevio_tex_revc1,uncommitted,eco,4.8,0,12.0,,0,48727,11577,,,,"edit nets under the clock rule in the session, no widening: no violation, but setup +4.8 ps on the fill decode (a NAND2xp5 driving 25 um at 219 ps slew) and 87 shape pairs within the clock rule's spacing"
+t21,zevio_tex_revc1,63f9636,signoff,43.1,0,12.0,0,0,48727,11577,105.0,1466.4,0.0,"bits paired nearest first, spare buffers on hops over 10 um, clock shapes widened in the session: SIGNOFF PASS (30 passed), 0 cells changed, 30 nets rerouted, 67.84 mW, clock within 0.1 ps of revision C's, clock spacing kept; the release layout"
