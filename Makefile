@@ -291,6 +291,15 @@ $(BUILD)/reports/spares.png: $(BUILD)/6_final.def scripts/placement_picture.py
 	@mkdir -p $(@D)
 	$(call run_logged,python3 -B scripts/placement_picture.py --platform $(PLATFORM_DIR) --def $< --out $@ --mark-spares,$(LOGS)/spare_picture.log)
 
+# revision C1's fix: the used spares and the edit's wires over the layout,
+# on the whole die and around the packet input
+.PHONY: fix-picture
+fix-picture: $(BUILD)/6_final.def $(BUILD)/eco_edits.json scripts/fix_picture.py
+	@mkdir -p $(BUILD)/reports
+	python3 -B scripts/fix_picture.py --platform $(PLATFORM_DIR) --def $< --edits $(BUILD)/eco_edits.json --out $(BUILD)/reports/fix.png
+	python3 -B scripts/fix_picture.py --platform $(PLATFORM_DIR) --def $< --edits $(BUILD)/eco_edits.json \
+		--window 60 18 160 58 --out $(BUILD)/reports/fix_window.png
+
 # static IR drop of the routed layout at the workload power of a sign-off run,
 # split by layer along the worst node's main current path; neither target
 # rebuilds the layout. The second split feeds each memory at one node tied to
