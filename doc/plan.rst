@@ -1476,3 +1476,55 @@ list to revision C's placed netlist, which holds the spares
 revision C1's RTL, and the final netlist equal to it register by register,
 with each copy of a clock gate taken as its original (``make equiv-final
 REVC1=1``).
+
+Targets
+~~~~~~~
+
+.. list-table:: Targets of revision C1 against revision C (trial t21)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Revision C (r15)
+     - Target
+     - Revision C1 (t21)
+   * - Cells added, removed, moved, resized
+     - none
+     - 0, 0, 0, 0, base layers kept
+     - 0, 0, 0, 0, base layers kept
+   * - Nets rerouted
+     - none
+     - at most the edit list's 30
+     - 30
+   * - Setup at SS, register paths
+     - +52.5 ps
+     - at least +38.0 ps
+     - +43.1 ps, the packet input's worst (``make setup-groups``)
+   * - Hold at FF, every timed endpoint, both modes
+     - +12.0 ps, ``rst_n`` in shift +16.9 ps
+     - at least +11.2 ps
+     - +12.0 ps, ``rst_n`` in shift +16.9 ps
+   * - Skew at SS; insertion at SS and FF; clock-pin slew at TT
+     - 29.9; 332.8, 199.3; 33.0 ps
+     - each within 1 ps of revision C's
+     - 29.9; 332.9, 199.3; 33.0 ps
+   * - Clock nets above the leaves with the rule
+     - 217 of 217
+     - 217 of 217, wiring unchanged
+     - 217 of 217, no clock net rerouted
+   * - Hold cells
+     - 2,422 (class targets missed)
+     - 2,422, the same pending row
+     - 2,422
+   * - Workload power at TT, patched workload
+     - 67.83 mW
+     - below 68.1 mW
+     - 67.84 mW
+   * - Pair rate, latency
+     - 1.000, 15
+     - the same
+     - 1.000, 15
+   * - LEF
+     - release 1.0's
+     - release 1.0's
+     - release 1.0's, byte for byte
