@@ -371,11 +371,12 @@ signoff:
 	$(MAKE) -j $(SIGNOFF_JOBS) -k SIGNOFF_CORES=$$(( $(CORES) / $(SIGNOFF_JOBS) )) $(addprefix checks-,$(LEVELS)) || status=1; \
 	exit $$status
 
+# static pattern rules, since make searches no pattern rule for a phony target
 .PHONY: $(addprefix views-,$(LEVELS)) $(addprefix checks-,$(LEVELS))
-views-%:
+$(addprefix views-,$(LEVELS)): views-%:
 	$(MAKE) $(call level_flags,$*) $(VIEW_TARGETS)
 
-checks-%:
+$(addprefix checks-,$(LEVELS)): checks-%:
 	$(MAKE) -k $(call level_flags,$*) signoff-run project-checks
 
 # one level: -k runs the sign-off command and the checks, and either fails it
