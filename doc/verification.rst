@@ -600,6 +600,14 @@ REVC1=1``), with the targets of its own plan:
   M6 wire at 48 nm. Shapes that the router wrote as taper near pins are
   reported but not failed, since in the DEF they keep the default rule.
 
+CI (``make ci``, which ``.ci/run`` calls) runs the levels side by side: the
+four that are laid out go through placement with their checks and early
+sign-off runs, and releases 1.2 and 1.5 run the sign-off command's bench,
+coverage and mutants on their patched sources and its early run on their
+synthesized netlists. On a clean clone of commit 53b2b9f with an empty
+``HOME``, on an otherwise idle machine of 15 cores, ``.ci/run`` passed in
+760 s.
+
 ``scripts/metal_eco.py`` refuses an edit list that leaves any endpoint of the
 edited placed or final netlist different from revision C1's synthesized
 netlist in simulation, and ``scripts/eco_route_def.py`` refuses a routing
