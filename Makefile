@@ -339,6 +339,7 @@ pin-table: $(VIEWS)/$(TOP).lef scripts/pin_table.py
 # the timing models take no driving cell at the inputs, because it would count
 # into every arc that starts at a port
 $(BUILD)/timing_model.sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
 	grep -v "^set_driving_cell" $< > $@
 
 # the sign-off command reads the placed layout for its early checks, and the
