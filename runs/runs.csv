@@ -57,3 +57,9 @@ r15,zevio_tex_revc,e33fed2,signoff,52.5,0,12.0,0,0,48727,11577,105.1,1466.4,0.0,
 t19,zevio_tex_revc1,uncommitted,eco,,,,,1,,,,,,"first edit list (9 spares in c03 to c05), routing session with every other net held as special wiring: a short between the B and Y pins of spare_c04_nand23 after 63 rounds, in three sessions; the spare is left out since"
 t20,zevio_tex_revc1,uncommitted,eco,4.8,0,12.0,,0,48727,11577,,,,"edit nets under the clock rule in the session, no widening: no violation, but setup +4.8 ps on the fill decode (a NAND2xp5 driving 25 um at 219 ps slew) and 87 shape pairs within the clock rule's spacing"
 t21,zevio_tex_revc1,63f9636,signoff,43.1,0,12.0,0,0,48727,11577,105.0,1466.4,0.0,"bits paired nearest first, spare buffers on hops over 10 um, clock shapes widened in the session: SIGNOFF PASS (30 passed), 0 cells changed, 30 nets rerouted, 67.84 mW, clock within 0.1 ps of revision C's, clock spacing kept; the release layout"
+r16,zevio_tex,8fefd68,signoff,18.3,0,5.0,0,0,48878,11520,53.6,1474.8,0.0,"release 1.5 run, 1.0.1 rebuilt: DEF byte for byte that of r15; SIGNOFF PASS under make signoff with the release bars, levels side by side; manifest in runs/r16_manifest.txt"
+r16,zevio_tex_1100,8fefd68,signoff,26.3,0,11.3,0,0,49253,11487,96.6,1440.9,0.0,"release 1.5 run, 1.1 rebuilt: DEF byte for byte that of r15; SIGNOFF PASS with the release bars; manifest in runs/r16_manifest_1100.txt"
+r16,zevio_tex_eco1,8fefd68,signoff,8.6,0,5.4,0,0,50107,11676,46.2,1474.8,0.0,"release 1.5 run, 1.2 rebuilt: DEF byte for byte that of r15 and its frozen table matched; SIGNOFF PASS with the release bars; manifest in runs/r16_manifest_eco1.txt"
+r16,zevio_tex_revb,8fefd68,signoff,59.3,0,12.0,0,0,46949,11445,116.6,1472.4,0.0,"release 1.5 run, 1.3 rebuilt: DEF byte for byte that of r15; SIGNOFF PASS with the release bars; manifest in runs/r16_manifest_revb.txt"
+r16,zevio_tex_revc,8fefd68,signoff,52.5,0,12.0,0,0,48727,11577,105.1,1466.4,0.0,"release 1.5 run, 1.4 rebuilt: DEF byte for byte that of r15; SIGNOFF PASS with the release bars; hold-cells missed as listed; manifest in runs/r16_manifest_revc.txt"
+r16,zevio_tex_revc1,8fefd68,signoff,43.1,0,12.0,0,0,48727,11577,105.0,1466.4,0.0,"release 1.5, revision C1: DEF byte for byte that of t21; SIGNOFF PASS with the release bars (32 passed); 0 cells changed, 30 nets rerouted; every own check passed but hold-cells (revision C's, listed); manifest in runs/r16_manifest_revc1.txt"
