@@ -113,5 +113,7 @@ the reset simulation, latency (15 cycles), the staging-file report, the
 timing models in a top (``view-top``) and the drop-in check against the LEF
 of release 1.0.
 
-Not done in this run: DRC beyond each whole run's draw of 45 windows;
-revision C1's windows are tallied in ``runs/r16_drc_coverage.rst``.
+Not done in this run: DRC beyond each whole run's draw of 45 windows.
+Further seeds on revision C1's layout checked 22 of the 23 windows that the
+fix reaches, with no violation; c8r4, 75% over a texel bank, was never drawn
+(``runs/r16_drc_coverage.rst``).

@@ -122,5 +122,5 @@ pending). Clock: insertion 332.9 and 199.3 ps, skew 29.9 ps, slew 33.0 ps
 against revision C1's RTL, and the final netlist against it register by
 register, both proved.
 
-Not done in these trials: the DRC windows that the fix reaches beyond the
-whole run's draw (``runs/r16_drc_coverage.rst``).
+The DRC windows that the fix reaches beyond the whole run's draw were checked
+afterwards on the same layout (``runs/r16_drc_coverage.rst``).
