@@ -586,7 +586,8 @@ REVC1=1``), with the targets of its own plan:
   placed before detailed routing.
 * ``make check-frozen-table REVC1=1`` holds the committed ``[frozen]`` table
   to the one generated from the layouts just built; it refuses a layout
-  with a cell added, removed or changed.
+  with a cell added, removed or changed, and did so on revision B's final
+  DEF against revision C's.
 * ``make eco-path REVC1=1`` prints the edit list's simulation result, the
   router's check of the spliced layout (it fails on any violation) and the
   fill decode's path through the spares.
