@@ -157,6 +157,10 @@ staging-report-final: $(BUILD)/6_final.odb $(BUILD)/6_final.spef
 	$(call run_logged,$(PNR_ENV) FLOW_PARASITICS=$(BUILD)/6_final.spef FLOW_INPUT=$(BUILD)/6_final.odb $(PNR) scripts/staging_report.tcl,$(LOGS)/staging_report_final.log)
 	@grep -h "^staging_\|^design_" $(LOGS)/staging_report_final.log | tee $(BUILD)/staging_report_final.txt
 
+staging-report-eco: $(BUILD)/7_eco.odb $(BUILD)/7_eco.spef
+	$(call run_logged,$(PNR_ENV) FLOW_PARASITICS=$(BUILD)/7_eco.spef FLOW_INPUT=$(BUILD)/7_eco.odb $(PNR) scripts/staging_report.tcl,$(LOGS)/staging_report_eco.log)
+	@grep -h "^staging_\|^design_" $(LOGS)/staging_report_eco.log | tee $(BUILD)/staging_report_eco.txt
+
 # clock insertion, skew and port-register skew after the tree and on the final wires
 check-clock: $(CTS_ODB) $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(if $(CLOCK_RULE),$(BUILD)/6_final.def)
 	@mkdir -p $(LOGS)
