@@ -120,7 +120,7 @@ BUILD := build/flow$(SUFFIX)
 LOGS := $(BUILD)/logs
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 
-.PHONY: all synth floorplan place cts route hold-cells check-scan-enable flow-ci equiv early check-floorplan staging-report staging-report-final check-clock latency ci function \
+.PHONY: all synth floorplan place cts route hold-cells check-scan-enable flow-ci equiv early check-floorplan staging-report staging-report-final staging-report-eco check-clock latency ci function \
 	gds lef lib netlist spef sdc picture placement-picture spare-picture pin-table handoff views equiv-final eco signoff signoff-run project-checks check-views view-top \
 	ir-breakdown ir-map equiv-frozen equiv-netlists register-names pin-file vt-census check-dropin signoff-level place-1100 signoff-1100 handoff-1100 grade-preview \
 	eco-sources signoff-eco1 handoff-eco1 hold-classes setup-groups place-revb signoff-revb handoff-revb place-revc signoff-revc handoff-revc signoff-revc1 handoff-revc1 clean FORCE
@@ -236,7 +236,7 @@ $(BUILD)/6_final.sum: $(BUILD)/5_2_route.odb flow/setup.tcl $(LAYOUT_HOOKS) $(FI
 endif
 
 # repairs on the routed database, rerouted in place
-$(BUILD)/7_eco.sum: $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/setup.tcl $(LAYOUT_HOOKS) flow/eco.tcl $(SDC_FUNC) $(LEVEL_SETTINGS) FORCE
+$(BUILD)/7_eco.sum: $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/setup.tcl $(LAYOUT_HOOKS) flow/eco.tcl $(SDC_FUNC) $(SDC_SHIFT) $(LEVEL_SETTINGS) FORCE
 	$(call checksum,$^,$(PLATFORM_DIR) $(TOOL_VERSIONS))
 
 # the ECO's sources: the released RTL, model and testbench copied under

@@ -1,7 +1,24 @@
 set corners {SS FF}
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+# the parasitics before the constraints, as sign-off reads them, since the
+# port delays count from the mean clock arrival as the SDC is read; read again
+# once the shift mode's scenes stand, for them
+read_spef $build/6_final.spef
+read_sdc -mode func $::env(FLOW_SDC)
+
+# hold is repaired in both modes, as on the extracted wires of the routing stage
+read_sdc -mode shift [file join [file dirname $::env(FLOW_SDC)] shift.sdc]
+foreach corner {SS FF} {
+    set libraries [lmap library [get_libs *] {
+        set name [get_name $library]
+        if {[string match *_${corner}_* $name] || [string match fake* $name]} { set name } else continue
+    }]
+    define_scene shift_[string tolower $corner] -mode shift -liberty $libraries
+}
+# new scenes start without wire values for the estimates of the nets that the
+# repairs touch, so the platform's values are set again for all scenes
+source $platform/setRC.tcl
 read_spef $build/6_final.spef
 set reports $build/reports
 file mkdir $reports
@@ -26,7 +43,8 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 2 {*}[hook_options hold_repair_missed_only]
+# hold last, after the last sizing, to the level's margin at FF in both modes
+repair_timing -hold -hold_margin $hold_margin {*}[hook_options hold_repair_missed_only]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
