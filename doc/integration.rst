@@ -208,9 +208,11 @@ hold cells inside the block.
 Reset
 -----
 
-``rst_n`` is asynchronous at the pin. The L2 ends of the fill, tile load and
-flush streams must be reset together with the block, because a burst that
-loses one end's framing shifts every later transfer. The shader core's packet
+``rst_n`` is asynchronous at the pin. The chip's reset must hold it low for
+at least four cycles of ``gpu_clk``, so that three or more edges sample it
+low. The L2 ends of the fill, tile load and flush streams must be reset
+together with the block, because a burst that loses one end's framing shifts
+every later transfer. The shader core's packet
 and status stream ends must be reset with ``rst_n`` as well: while it is low
 they hold ``pkt_valid`` and ``sts_ready`` low, drop the packet that they were
 offering and every command whose status word is outstanding, and after it the
@@ -240,7 +242,8 @@ ps for 1.1, run r12, by ``make check-scan-enable``); release 1.0 needed
 1.2 ns. The shift mode gives it 5 ns. A change right at the clock's mean
 arrival still meets hold, by 15.7 ps (1.0.1) and 14.2 ps (1.1) at FF.
 ``scan_out`` is 0 whenever ``test_mode`` is low. After the test, ``scan_en`` and then ``test_mode`` return to 0, and the
-block must be reset through ``rst_n`` before functional use.
+block must be reset through ``rst_n`` before functional use; ``rst_n`` may
+stay low while they change.
 
 Power
 -----

@@ -11,9 +11,12 @@ every output bit.
 All ports are synchronous to the rising edge of ``gpu_clk``. Every stream is a
 valid/ready stream, and a word is transferred on a rising edge at which both
 valid and ready are high. A sender keeps valid and its data stable until the
-word is transferred. While ``sts_valid`` or ``tfl_valid`` is low, the data
-output of that stream keeps the last word that it sent. Multi-bit fields are unsigned unless they are called
-signed, in which case they are two's complement.
+word is transferred. No ready or valid output of the block waits for the other
+end's valid or ready, so the shader core and the L2 may wait for the block's
+before raising their own. While ``sts_valid`` or ``tfl_valid`` is low, the
+data output of that stream keeps the last word that it offered. Multi-bit
+fields are unsigned unless they are called signed, in which case they are
+two's complement.
 
 Ports
 -----
@@ -355,8 +358,9 @@ A fragment pair or state packet does not stop the stream. A tile command, a
 fill command or a malformed packet holds the stream from the cycle after it is
 accepted until its status word has been queued for the status stream, so
 ``pkt_ready`` is low in the cycle after such a packet is accepted, and stays
-low until then. The shader core may keep ``pkt_valid`` high with the next
-packet at any time.
+low until then. The status stream queues two words, the one on offer
+included, and ``pkt_ready`` rises at the edge that queues the word. The shader
+core may keep ``pkt_valid`` high with the next packet at any time.
 
 Texel buffer
 ------------
@@ -487,9 +491,10 @@ tile, and holds the packet stream until it ends.
 
 ``tld_ready`` is high only while a load takes words, after its header has
 been sent, and ``fill_ready`` only while a fill takes words. Both fall right
-after the last word of the command, and no status word is sent before the last
-data word of its command has been transferred. With ``sts_ready`` and ``tfl_ready`` held high, a
-flush sends one word each cycle.
+after the last word of the command, and a status word is offered only after
+the edge that transfers the last data word of its command. With ``sts_ready``
+and ``tfl_ready`` held high, a flush sends its 512 image words one each cycle;
+the cycles between the header and the first of them are free.
 
 Fill command
 ~~~~~~~~~~~~
@@ -583,7 +588,11 @@ Under bank conflicts, the block reads words for up to two pairs behind the
 oldest unread one from the banks that the older pairs leave idle in a cycle,
 as far as free staging entries allow, so the loss of a pair counts only what
 is left for it to read, and more staging entries let it read further ahead
-(the design plan, Staging file sizing, gives measured losses). One stream
+(the design plan, Staging file sizing, gives measured losses). Counted from a
+cycle in which no pair is in flight, the cycles in which ``pkt_ready`` is low
+while a packet is offered and no command holds the stream are at most the sum
+of ``n - 1`` over the pairs accepted since, and over a pair on offer counted
+alone, with ``n`` counted without the words read early. One stream
 is specified: pairs that alternate between asking banks 0 and 2 for two
 different words each and asking banks 1 and 3 for two different words each,
 offered back to back with no word shared between neighbours (for instance
@@ -635,17 +644,21 @@ between pairs accepted back to back.
 
 No macro is enabled while the block is idle. Every access of a load, flush
 or clear, and of the packets accepted before it, takes place at or before the
-edge that transfers the command's status word. No access takes place after the
-first edge at which the logic is reset (Reset) until a packet is accepted
-after the reset. The accesses of a packet that a reset catches in flight may
-be made in part or not at all.
+edge that transfers the command's status word. Every access of a fill takes
+place at or before the edge that transfers its status word. No access takes
+place after the first edge at which the logic is reset (Reset) until a packet
+is accepted after the reset. The accesses of a packet that a reset catches in
+flight may be made in part or not at all. A pair is in flight until it has
+written the tile, at most 25 cycles after it is accepted, and a command until
+its status word is transferred.
 
 Reset
 -----
 
 There is one clock domain, so a reset is always of the whole block. ``rst_n``
 is sampled at every rising edge of ``gpu_clk`` by a two-flop synchronizer,
-which one more register follows.
+which one more register follows. ``rst_n`` is held low for at least four
+cycles of ``gpu_clk``, so that three or more edges sample it low.
 Counting the edges at which ``rst_n`` is sampled low as 1, 2, 3 and so on:
 
 * a transfer at edge 1, 2 or 3 may take place and is then lost,
@@ -681,8 +694,10 @@ drawn with the state of reset.
 Scan and test
 -------------
 
-With ``test_mode`` high the reset synchronizer is bypassed, so ``rst_n``
-resets the logic directly. With ``scan_en`` high the eight scan chains shift
+With ``test_mode`` high the reset synchronizer is bypassed, so every edge
+that samples ``rst_n`` low resets the logic and lowers the ready and valid
+outputs, and the first transfer can take place at the second edge that
+samples it high. With ``scan_en`` high the eight scan chains shift
 from ``scan_in[i]`` to ``scan_out[i]``. Both are 0 in functional mode.
 ``scan_out`` is 0 whenever ``test_mode`` is low. With ``test_mode`` high it
 shows the last flop of its chain, in shift and in capture alike, so that no

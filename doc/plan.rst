@@ -28,7 +28,8 @@ Targets
    * - Uncertainty
      - setup 30 ps, hold 8 ps
    * - Modes
-     - ``func`` (scan_en = test_mode = 0) and ``shift`` (both 1, 10 ns)
+     - ``func`` (scan_en = test_mode = 0) and ``shift`` (``test_mode`` = 1,
+       ``scan_en`` free, 10 ns)
    * - North port budgets
      - input 450 ps, output 450 ps outside the block
    * - South port budgets

@@ -169,7 +169,7 @@ if {$stage eq "floorplan"} {
         return $found
     }
     # through buffers to the port, and through the AND gate that holds the
-    # port at 0 while scan_en is low
+    # port at 0 while test_mode is low
     proc reaches_port {net name} {
         foreach bterm [$net getBTerms] { if {[$bterm getName] eq $name} { return 1 } }
         foreach iterm [$net getITerms] {
