@@ -146,7 +146,10 @@ modes. Run r11 was stopped; r12 is the release run of these settings.
      - 
 
 Insertion is sign-off's mean clock arrival at the registers where the run
-measured it. The staging group met in every grade layout (+83.0 ps in g1 and
-+81.6 ps in g4, by the flow's timer). What the levers did not need: the SLVT
+measured it. The staging group met wherever its slack was read: +83.0 ps in
+g1 and +81.6 ps in g4 by the flow's timer, and +53.6 ps in z3 and z6 on their
+layouts as their commits rebuild them (``make staging-report-final``). It was
+not read in g2, g5, z2 and g6, whose layouts no commit rebuilds, and the area
+and SLVT share of g1 and g4 were not taken. What the levers did not need: the SLVT
 rule never found an endpoint under its margin, and the ready inputs' fan-out
 was never rebuilt.
