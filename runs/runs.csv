@@ -63,3 +63,4 @@ r16,zevio_tex_eco1,8fefd68,signoff,8.6,0,5.4,0,0,50107,11676,46.2,1474.8,0.0,"re
 r16,zevio_tex_revb,8fefd68,signoff,59.3,0,12.0,0,0,46949,11445,116.6,1472.4,0.0,"release 1.5 run, 1.3 rebuilt: DEF byte for byte that of r15; SIGNOFF PASS with the release bars; manifest in runs/r16_manifest_revb.txt"
 r16,zevio_tex_revc,8fefd68,signoff,52.5,0,12.0,0,0,48727,11577,105.1,1466.4,0.0,"release 1.5 run, 1.4 rebuilt: DEF byte for byte that of r15; SIGNOFF PASS with the release bars; hold-cells missed as listed; manifest in runs/r16_manifest_revc.txt"
 r16,zevio_tex_revc1,8fefd68,signoff,43.1,0,12.0,0,0,48727,11577,105.0,1466.4,0.0,"release 1.5, revision C1: DEF byte for byte that of t21; SIGNOFF PASS with the release bars (32 passed); 0 cells changed, 30 nets rerouted; every own check passed but hold-cells (revision C's, listed); manifest in runs/r16_manifest_revc1.txt"
+h1,zevio_tex,622b438,eco,18.3,0,6.9,,0,48881,11520,53.6,1474.8,0.0,"the timing ECO stage on the 1.0.1 layout, hold repaired to 13 ps at FF in both modes: 3 hold buffers for 7 endpoints under the margin (a packet input register and six scan enables), the rst_n input to the bypassed synchronizer left at +6.9 ps in shift; the stage of 9ed482c added none; flow figures; record h1_eco_hold.rst"
