@@ -11,12 +11,12 @@ every output bit.
 All ports are synchronous to the rising edge of ``gpu_clk``. Every stream is a
 valid/ready stream, and a word is transferred on a rising edge at which both
 valid and ready are high. A sender keeps valid and its data stable until the
-word is transferred. No ready or valid output of the block waits for the other
-end's valid or ready, so the shader core and the L2 may wait for the block's
-before raising their own. While ``sts_valid`` or ``tfl_valid`` is low, the
-data output of that stream keeps the last word that it offered. Multi-bit
-fields are unsigned unless they are called signed, in which case they are
-two's complement.
+word is transferred. On each stream, no ready or valid output of the block
+waits for the other end's valid or ready on that stream, so the shader core and
+the L2 may wait for the block's before raising their own on the same stream.
+While ``sts_valid`` or ``tfl_valid`` is low, the data output of that stream
+keeps the last word that it offered. Multi-bit fields are unsigned unless they
+are called signed, in which case they are two's complement.
 
 Ports
 -----
