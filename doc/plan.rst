@@ -723,8 +723,8 @@ staging group met with +96.6 ps. Hold cells by the endpoint that they serve
      - 3,833
      - 4,273
 
-The run records of the grade (runs g1 to g9) give the steps between the first
-layout and these figures.
+The run records of the grade (runs g1 to g6 and g9) give the steps between the
+first layout and these figures.
 
 Functional ECO: alpha test (release 1.2)
 ----------------------------------------

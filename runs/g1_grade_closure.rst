@@ -1,14 +1,15 @@
-Runs g1 to g9 and z2 to z6: closing the 1.1 GHz grade
-=====================================================
+Runs g1 to g6, g9 and z2 to z6: closing the 1.1 GHz grade
+=========================================================
 
 The grade ``zevio_tex_1100`` was built from commit 70715f1 with the level
 files of commit 900c39e in the working tree, and changed run by run as below;
 runs z2 to z6 rebuilt ``zevio_tex`` with the clock tree changes that the
 grade runs found. Each layout was judged by a sign-off run: whole for g1,
 timing only for the others (``--only slack`` or ``slack,electrical``, each
-with its own ``--out``). Only the layouts of z3 and g6 (commit 851d9c6) and
-of z6 and g9 (commit 326809d, the same layouts as the release run r12) can be
-rebuilt from a commit.
+with its own ``--out``). Only the layouts of z3 (commit 851d9c6), g6 (commit
+900c39e, which commits the grade's level files on 851d9c6) and z6 and g9
+(commit 326809d, the same layouts as the release run r12) can be rebuilt from
+a commit.
 
 First layout (g1)
 -----------------
@@ -147,9 +148,10 @@ modes. Run r11 was stopped; r12 is the release run of these settings.
 
 Insertion is sign-off's mean clock arrival at the registers where the run
 measured it. The staging group met wherever its slack was read: +83.0 ps in
-g1 and +81.6 ps in g4 by the flow's timer, and +53.6 ps in z3 and z6 on their
-layouts as their commits rebuild them (``make staging-report-final``). It was
-not read in g2, g5, z2 and g6, whose layouts no commit rebuilds, and the area
-and SLVT share of g1 and g4 were not taken. What the levers did not need: the SLVT
-rule never found an endpoint under its margin, and the ready inputs' fan-out
-was never rebuilt.
+g1 and +81.6 ps in g4 by the flow's timer, +53.6 ps in z3 and z6 and +96.6 ps
+in g6 and g9 on their layouts as their commits rebuild them (``make
+staging-report-final``). It was not read in g2, g3, g5, z2, z4 and z5, whose
+layouts no commit rebuilds (z4 and z5 stopped before detailed routing), and
+the area and SLVT share of g1 and g4 were not taken. What the levers did not
+need: the SLVT rule never found an endpoint under its margin, and the ready
+inputs' fan-out was never rebuilt.

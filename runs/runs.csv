@@ -10,12 +10,16 @@ r1,zevio_tex,449df07,signoff,32.2,0,11.3,0,0,47139,11315,76.9,1452.0,0.0,"releas
 r101,zevio_tex,e13221f,signoff,43.9,0,4.2,0,0,,,40.5,1458.6,0.0,"1.0.1 candidate: SIGNOFF PASS in make signoff and --release; rtl check passed without patience (602 s and 567 s); hold only +4.2 ps behind a 190 um clock net under a lane clock gate; not released (see runs/r101_candidate.rst); staging figures from its layout as e13221f rebuilds it, on which sign-off's timing read the run's +43.9 and +4.2 ps again"
 g1,zevio_tex_1100,70715f1+,signoff,18.3,0,6.8,0,0,49365,11488,83.0,,,"first grade layout: synthesis at 909 ps, SLVT clock tree, SLVT rule armed (swapped none); every check passed but rebuilt and record (nothing committed yet); hold +6.8 ps behind a 192 um clock net; staging slack by the flow; staging area and SLVT share not taken, and the run's grade settings were uncommitted changes to 70715f1, so no commit rebuilds its layout"
 g2,zevio_tex_1100,70715f1+,timing,34.3,0,-0.3,,,,,,,,"clock wires under 60 um: functional hold +11.2 ps, insertion 284 ps; the reset synchronizer input missed hold in shift by 0.3 ps (reset bound 454.5 ps); staging report not taken, and the run's grade settings were uncommitted changes to 70715f1, so no commit rebuilds its layout"
+g3,zevio_tex_1100,70715f1+,,,,,,,,,,,,"a delay cell at the reset synchronizer's own pin: the flow left it, for the same 12.3 ps of setup slack on the functional reset paths as in g2; no figure of the run was recorded, its staging report was not taken, and the run's grade settings were uncommitted changes to 70715f1, so no commit rebuilds its layout"
 g4,zevio_tex_1100,70715f1+,timing,26.3,0,10.6,,,,11468,81.6,,,"reset bound 500 ps as in zevio_tex: slack passed in both modes; staging slack by the flow; staging area and SLVT share not taken, and the run's grade settings were uncommitted changes to 70715f1, so no commit rebuilds its layout"
 g5,zevio_tex_1100,70715f1+,timing,34.6,0,8.7,,,,,,,,"clock wires under 100 um and hold margin 13 ps: insertion 245 ps but hold +8.7 ps; staging report not taken, and the run's grade settings were uncommitted changes to 70715f1, so no commit rebuilds its layout"
 z2,zevio_tex,e13221f+,timing,24.9,0,8.0,,,,,,,,"zevio_tex with clock wires under 100 um: hold +8.0 ps; staging report not taken, and the tree bound was an uncommitted change to e13221f, so no commit rebuilds its layout"
 z3,zevio_tex,851d9c6,timing,38.0,0,-5.5,,,,11520,53.6,1474.8,0.0,"clock wires under 60 um, hold margin 13 ps: functional hold +11.2 ps; the shift mode read -5.5 ps on the reset synchronizer input in the release run of 5543c7e (r11), which was stopped; staging figures from its layout as 851d9c6 rebuilds it, on which sign-off's timing read the run's +38.0 and -5.5 ps again"
-g6,zevio_tex_1100,851d9c6,timing,26.3,0,11.3,,,,,,,,"final grade settings before the shift-mode repair on routed wires: +11.3 ps in both modes; staging report not taken, and commit 851d9c6 has no grade level, so it can't rebuild the layout"
+z4,zevio_tex,86fc78d+,route,,,,,,,,,,,"padding of the rst_n input to the bypassed reset synchronizer with setup violations allowed took 40 ps of the functional reset bound on the global routes and stopped the flow, so no routed layout was made; the run record does not tell z4 and z5 apart; staging report not taken, and the padding was an uncommitted change to 86fc78d, so no commit rebuilds the run"
+z5,zevio_tex,86fc78d+,route,,,,,,,,,,,"padding of the rst_n input to the bypassed reset synchronizer with setup violations allowed took 40 ps of the functional reset bound on the global routes and stopped the flow, so no routed layout was made; the run record does not tell z4 and z5 apart; staging report not taken, and the padding was an uncommitted change to 86fc78d, so no commit rebuilds the run"
+g6,zevio_tex_1100,851d9c6+,timing,26.3,0,11.3,,,,,96.6,1440.9,0.0,"final grade settings before the shift-mode repair on routed wires: +11.3 ps in both modes; the grade's level files, which 900c39e commits, were uncommitted changes to 851d9c6; staging figures from its layout as 900c39e rebuilds it, on which sign-off's timing read the run's +26.3 and +11.3 ps again"
 z6,zevio_tex,326809d,timing,18.3,0,5.0,,,,,53.6,1474.8,0.0,"shift-mode hold repaired on the routed wires too: functional hold +11.2 ps, the reset synchronizer input +5.0 ps in shift (setup slack is its 500 ps bound); staging figures from its layout as 326809d rebuilds it, whose DEF is that of release 1.0.1 byte for byte"
+g9,zevio_tex_1100,326809d,timing,26.3,0,11.3,,,,,96.6,1440.9,0.0,"grade with the shift-mode hold repair on the routed wires: +11.3 ps in both modes; staging figures from its layout as 326809d rebuilds it, whose netlist and parasitics are byte for byte those of release 1.1's hand-off (r12)"
 r12,zevio_tex,7dbf22f,signoff,18.3,0,5.0,0,0,48878,11520,53.6,1474.8,0.0,"release 1.0.1: SIGNOFF PASS in make signoff and in signoff run --release (faults, rebuilt views, record); lock passed; rtl check 832 s and 716 s without patience; worst setup is the reset bound (registers +38.0 ps), worst hold the reset synchronizer input in shift (functional +11.2 ps); handoff manifest in runs/r12_manifest.txt"
 r12,zevio_tex_1100,7dbf22f,signoff,26.3,0,11.3,0,0,49253,11487,96.6,1440.9,0.0,release 1.1 at 909 ps: SIGNOFF PASS in make signoff and in signoff run --release; drop-in check passed; SLVT 3.0%; 74.2 mW; IR 1.42%; handoff manifest in runs/r12_manifest_1100.txt
 e1,zevio_tex_eco1,3ab817d,signoff,,,,0,0,,,,,,"first alpha-test ECO on the 1.0.1 layout (working tree): SIGNOFF FAIL, equiv 44 and rtl 364 registers differ (cuts found with test_mode held at 0), 424 nets open in the DEF (new flops' names unescaped), ports without buffers, frozen exceptions missing; run record e1_alpha_eco.rst; staging report not taken, and the run was made on a working tree of 3ab817d, so no commit rebuilds its layout"
